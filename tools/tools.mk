@@ -7,8 +7,10 @@ SYNTH_TOOL_INPUTS := tools/synth.tcl
 SYNTH_RUN = gatesyn tools/synth.tcl $(SYNTH_DIR) $(P) $(RTL)
 
 # Layout stages are OpenROAD Tcl; the hook adds the router's own report of failing paths
-LAYOUT_TOOL_INPUTS := tools/hooks/placed_report.tcl
-LAYOUT_RUN := env PLACED_REPORT_HOOK=tools/hooks/placed_report.tcl laypnr -exit
+LAYOUT_HOOKS := PLACED_REPORT_HOOK=tools/hooks/placed_report.tcl CLOCK_TREE_HOOK=tools/hooks/clock_tree_options.tcl \
+    ROUTED_REPAIR_HOOK=tools/hooks/routed_repair.tcl
+LAYOUT_TOOL_INPUTS := tools/hooks/placed_report.tcl tools/hooks/clock_tree_options.tcl tools/hooks/routed_repair.tcl
+LAYOUT_RUN := env $(LAYOUT_HOOKS) laypnr -exit
 
 # Equivalence of the synthesized netlist with the RTL
 EQ_DIR = $(BUILD)/eqcheck
