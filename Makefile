@@ -7,6 +7,7 @@ SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/rybnikon_trk.v
 LAYOUT_DIR := $(BUILD)/layout
 REPORTS := $(BUILD)/reports
+FINAL := $(LAYOUT_DIR)/8_final
 STAGE := python3 scripts/stage.py
 SIGNOFF_CONFIG := signoff/rybnikon_trk.toml
 FUNC_SDC := constraints/rybnikon_trk_func.sdc
@@ -15,10 +16,11 @@ include tools/tools.mk
 
 FLOW_BASE := flow/settings.tcl flow/util.tcl flow/rc.tcl flow/rules.tcl $(FUNC_SDC)
 FLOW_OPEN := $(FLOW_BASE) flow/open_stage.tcl $(LAYOUT_TOOL_INPUTS)
+FLOW_CORNERS := $(FLOW_BASE) flow/open_corners.tcl $(LAYOUT_TOOL_INPUTS)
 FLOORPLAN_INPUTS := $(FLOW_BASE) flow/floorplan.tcl flow/macros.tcl flow/tracks.tcl flow/pins.tcl \
     flow/scan_swap.tcl flow/power.tcl
 
-.PHONY: all synth floorplan place check-floorplan early equivalence signoff-front signoff picture versions test clean
+.PHONY: all synth floorplan place cts route check-floorplan early equivalence signoff-front signoff picture versions test clean
 
 all: place
 
@@ -48,6 +50,29 @@ place: floorplan
 	    env IN_DB=$(LAYOUT_DIR)/3_stitched.odb OUT_DB=$(LAYOUT_DIR)/4_placed.odb OUT_DEF=$(LAYOUT_DIR)/4_placed.def \
 	    REPORTS=$(REPORTS) $(LAYOUT_RUN) flow/detail_place.tcl
 	@cat $(REPORTS)/placed_wns.rpt
+
+cts: place
+	$(STAGE) cts --in $(LAYOUT_DIR)/4_placed.odb $(FLOW_CORNERS) flow/clock_tree.tcl \
+	    --out $(LAYOUT_DIR)/5_cts.odb $(LAYOUT_DIR)/5_cts.def --log $(LAYOUT_DIR)/5_cts.log -- \
+	    env IN_DB=$(LAYOUT_DIR)/4_placed.odb OUT_DB=$(LAYOUT_DIR)/5_cts.odb OUT_DEF=$(LAYOUT_DIR)/5_cts.def \
+	    REPORTS=$(REPORTS) $(LAYOUT_RUN) flow/clock_tree.tcl
+	@cat $(REPORTS)/cts_wns.rpt
+
+route: cts
+	$(STAGE) grt --in $(LAYOUT_DIR)/5_cts.odb $(FLOW_CORNERS) flow/global_route.tcl \
+	    --out $(LAYOUT_DIR)/6_grt.odb --log $(LAYOUT_DIR)/6_grt.log -- \
+	    env IN_DB=$(LAYOUT_DIR)/5_cts.odb OUT_DB=$(LAYOUT_DIR)/6_grt.odb \
+	    REPORTS=$(REPORTS) $(LAYOUT_RUN) flow/global_route.tcl
+	@cat $(REPORTS)/grt_wns.rpt
+	$(STAGE) drt --in $(LAYOUT_DIR)/6_grt.odb $(FLOW_CORNERS) flow/detailed_route.tcl \
+	    --out $(LAYOUT_DIR)/7_routed.odb --log $(LAYOUT_DIR)/7_routed.log -- \
+	    env IN_DB=$(LAYOUT_DIR)/6_grt.odb OUT_DB=$(LAYOUT_DIR)/7_routed.odb \
+	    REPORTS=$(REPORTS) $(LAYOUT_RUN) flow/detailed_route.tcl
+	$(STAGE) finish --in $(LAYOUT_DIR)/7_routed.odb $(FLOW_CORNERS) flow/finish.tcl \
+	    --out $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef --log $(LAYOUT_DIR)/8_final.log -- \
+	    env IN_DB=$(LAYOUT_DIR)/7_routed.odb OUT_STEM=$(FINAL) \
+	    REPORTS=$(REPORTS) $(LAYOUT_RUN) flow/finish.tcl
+	@cat $(REPORTS)/final_wns.rpt
 
 check-floorplan:
 	DEF=$(LAYOUT_DIR)/4_placed.def openroad -exit -no_init scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan.log 2>&1; \

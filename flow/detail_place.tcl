@@ -1,6 +1,12 @@
 # Detailed placement with repair, and the placed timing
 source flow/open_stage.tcl
 
+# Port buffers. Inputs held by case analysis are left out by buffer_ports, so they get theirs by hand.
+buffer_ports -buffer_cell $port_buffer
+foreach port $held_inputs {
+    insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_in -net_name ${port}_in
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

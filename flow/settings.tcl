@@ -79,3 +79,26 @@ set scan_twins {
 
 # Placement
 set place_density 0.68
+set port_buffer sg13g2_buf_4
+set held_inputs {scan_en test_mode}
+
+# Clock tree
+set macro_clock_pin A_CLK
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+# The kit's fanout limit of 8 binds the leaves too
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_max_skew 0.40
+# SRAM clock pins join this many levels above the nearest register leaf
+set macro_clock_lead 3
+set hold_margin 0.08
+
+# Global routing, capacity kept back on the crowded lower layers
+set routing_adjustments {Metal2 0.40 Metal3 0.30 Metal4 0.15 Metal5 0.15}
+
+# Fill, without decap cells, which break the kit's Metal1 spacing rule beside some cells
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Extraction rules of the kit's flow
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

@@ -1,0 +1,30 @@
+# Global routing stage, with repair on the routed estimates
+set ::clock_tree_built 1
+source flow/open_corners.tcl
+set reports $::env(REPORTS)
+
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $reports/grt_before_repair.rpt
+report_worst_slack -min -digits 3 >> $reports/grt_before_repair.rpt
+
+# Repair, then route what the repair changed
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $reports/grt_wns.rpt
+report_tns -digits 3 >> $reports/grt_wns.rpt
+report_worst_slack -min -digits 3 >> $reports/grt_wns.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/grt_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $reports/grt_paths.rpt
+report_design_area > $reports/grt_area.rpt
+
+write_db $::env(OUT_DB)
