@@ -46,8 +46,8 @@ spefs=(SPEF_SLOW="$out/clean.spef" SPEF_TYP="$out/clean.spef" SPEF_FAST="$out/cl
 expect clock_clean 0 '^check_clock: every corner' clock "$out/clean.def" "${spefs[@]}"
 expect clock_skew_limit 1 '^     skew 0.066 ns over the limit of 0.02 ns' clock "$out/clean.def" CORNER=slow SKEW_LIMIT=0.02 "${spefs[@]}"
 expect clock_insertion_limit 1 '^     insertion 0.136 ns over the limit of 0.05 ns' clock "$out/clean.def" CORNER=fast INSERTION_LIMIT=0.05 "${spefs[@]}"
-expect clock_no_spef 2 'no SPEF given in SPEF_TYP' clock "$out/clean.def" CORNER=typ
-expect clock_estimate 0 '^corner slow: .*ESTIMATE from the placement' clock "$out/clean.def" CORNER=slow ESTIMATE=1
+expect clock_no_spef 2 'no SPEF given in SPEF_TYP or SPEF' clock "$out/clean.def" CORNER=typ
+expect clock_estimate 0 '^PASS slow \(estimate\) clk: ' clock "$out/clean.def" CORNER=slow ESTIMATE=1
 expect clock_no_tree 1 'no clock tree' clock "$out/no_tree.def" CORNER=slow SPEF_SLOW="$out/no_tree.spef"
 expect clock_no_def 2 'cannot run, no readable DEF' clock "$out/missing.def" CORNER=slow "${spefs[@]}"
 
