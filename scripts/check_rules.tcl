@@ -182,6 +182,7 @@ if {[llength $trunks] + [llength $leaves] == 0 && [llength $problems] == 0} { la
 set allowance [expr {round($pin_access * $dbu)}]
 set access_pieces 0
 set access_length 0
+set access_longest 0
 set off_layer 0
 set unrouted 0
 set trunk_length 0
@@ -222,6 +223,7 @@ foreach net $trunks {
         if {$near} {
             incr access_pieces
             set access_length [expr {$access_length + $size}]
+            set access_longest [expr {max($access_longest, $size)}]
         } else {
             incr off_layer
             lappend problems "[$net getName]: $layer $kind [box_um [list $x1 $y1 $x2 $y2]], [um $size] um"
@@ -230,7 +232,7 @@ foreach net $trunks {
 }
 if {!$routed} { set problems [linsert $problems 0 "cannot run: no net in the DEF has a routed wire"] }
 verdict clock_trunk_layers $off_layer \
-    "([llength $trunks] trunk and [llength $leaves] leaf nets, $sinks sinks, [um $trunk_length] um of trunk; $access_pieces pin-access pieces off $clock_layers within $pin_access um of a pin of their net, [um $access_length] um, allowed)" \
+    "([llength $trunks] trunk and [llength $leaves] leaf nets, $sinks sinks, [um $trunk_length] um of trunk; $access_pieces pin-access pieces off $clock_layers within $pin_access um of a pin of their net, [um $access_length] um in all and [um $access_longest] um the longest, allowed)" \
     $problems
 
 # Pin-access padding, fill and decap cells aside

@@ -49,6 +49,13 @@ dict for {name spot} $placement {
     $inst setPlacementStatus PLACED
 }
 
+# A fill cell in the free site left of u_mix, which the padding rule allows
+set fill [odb::dbInst_create $block [$db findMaster sg13g2_fill_1] fill_0]
+lassign [lindex $rows 2] y x orient
+$fill setOrient $orient
+$fill setLocation [expr {$x + 99 * $site_width}] $y
+$fill setPlacementStatus PLACED
+
 # Ports: clk on the south edge in Metal2, pix_clk on the west edge in Metal3
 place_pin -pin_name clk -layer Metal2 -location {41.28 0.5} -pin_size {0.2 1.0}
 place_pin -pin_name pix_clk -layer Metal3 -location {0.5 30.0} -pin_size {1.0 0.2}

@@ -32,7 +32,7 @@ done
 
 # Rules
 rules() { env DEF="$1" openroad -exit -no_init scripts/check_rules.tcl; }
-expect rules_clean 0 '^check_rules: all rules met' rules "$out/clean.def"
+expect rules_clean 0 '^PASS padding 0 .*sg13g2_fill_1 1' rules "$out/clean.def"
 expect rules_trunk_metal2 1 '^FAIL clock_trunk_layers 1 ' rules "$out/trunk_metal2.def"
 expect rules_padding 1 '^FAIL padding 1 ' rules "$out/padding.def"
 expect rules_reserved 1 '^FAIL reserved_tracks 4 .*inside macro footprints 1 routed' rules "$out/reserved.def"
