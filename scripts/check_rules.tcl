@@ -102,7 +102,7 @@ proc wire_shapes {wire} {
             }
             8 {
                 set rects [lassign $rects index]
-                lassign [lmap offset {1 2 3 4} { $wire getData [expr {$index + $offset}] }] x1 y1 x2 y2
+                lassign [lmap offset {0 1 2 3} { $wire getData [expr {$index + $offset}] }] x1 y1 x2 y2
                 lappend shapes [list [dict get $layer_names $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] patch]
             }
             11 {

@@ -200,6 +200,10 @@ if {$case ne "no_wires"} {
             $encoder newPath [layer Metal4] ROUTED
             $encoder addPoint [lindex $m4_tracks 400] [dbu 80.0]
             $encoder addPoint [lindex $m4_tracks 400] [dbu 90.0]
+            # A patch drawn from free track 101 that reaches back over reserved track 100
+            $encoder newPath [layer Metal4] ROUTED
+            $encoder addPoint [lindex $m4_tracks 101] [dbu 50.0]
+            $encoder addRect [dbu -0.6] [dbu -0.1] [dbu 0.1] [dbu 0.1]
         }
         $encoder end
     }
