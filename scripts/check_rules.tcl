@@ -184,6 +184,10 @@ set access_pieces 0
 set access_length 0
 set access_longest 0
 set off_layer 0
+set pieces {}
+set layer_counts {}
+set layer_lengths {}
+set bad_nets {}
 set unrouted 0
 set trunk_length 0
 foreach net $trunks {
@@ -226,10 +230,18 @@ foreach net $trunks {
             set access_longest [expr {max($access_longest, $size)}]
         } else {
             incr off_layer
-            lappend problems "[$net getName]: $layer $kind [box_um [list $x1 $y1 $x2 $y2]], [um $size] um"
+            dict incr layer_counts $layer
+            dict incr layer_lengths $layer $size
+            dict set bad_nets [$net getName] 1
+            lappend pieces [list $size "[$net getName]: $layer $kind [box_um [list $x1 $y1 $x2 $y2]], [um $size] um"]
         }
     }
 }
+# Longest pieces first, after a sum by layer
+if {[llength $pieces]} {
+    lappend problems "[dict size $bad_nets] trunk nets, by layer: [join [lmap {layer count} $layer_counts { string cat "$layer $count pieces [um [dict get $layer_lengths $layer]] um" }] {, }]"
+}
+foreach piece [lsort -real -decreasing -index 0 $pieces] { lappend problems [lindex $piece 1] }
 if {!$routed} { set problems [linsert $problems 0 "cannot run: no net in the DEF has a routed wire"] }
 verdict clock_trunk_layers $off_layer \
     "([llength $trunks] trunk and [llength $leaves] leaf nets, $sinks sinks, [um $trunk_length] um of trunk; $access_pieces pin-access pieces off $clock_layers within $pin_access um of a pin of their net, [um $access_length] um in all and [um $access_longest] um the longest, allowed)" \
