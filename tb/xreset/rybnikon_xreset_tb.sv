@@ -61,6 +61,7 @@ module rybnikon_xreset_tb;
   real reset_ns = 148.2;
   real pix_release_delay_ns = 0.0;
   int  cycles = 1600;
+  int  pixel_reset_cycle = 0;
   bit  known_pins_first = 1'b0;
   string res_ready_idle = "1";
 
@@ -70,6 +71,7 @@ module rybnikon_xreset_tb;
     void'($value$plusargs("reset_ns=%f", reset_ns));
     void'($value$plusargs("pix_release_delay_ns=%f", pix_release_delay_ns));
     void'($value$plusargs("cycles=%d", cycles));
+    void'($value$plusargs("pixel_reset_cycle=%d", pixel_reset_cycle));
     void'($value$plusargs("res_ready=%s", res_ready_idle));
     known_pins_first = $test$plusargs("known_pins_first");
   end
@@ -164,6 +166,19 @@ module rybnikon_xreset_tb;
 
     #(pix_release_delay_ns);
     pix_rst_n = 1'b1;
+  end
+
+  // A later pulse of pix_rst_n alone, which must leave the core as it is
+  initial begin
+    wait (released);
+    if (pixel_reset_cycle > 0) begin
+      repeat (pixel_reset_cycle) @(posedge clk);
+      #3.1;
+      pix_rst_n = 1'b0;
+      $display("%0.3f ns: pix_rst_n alone asserted for %0.1f ns", $realtime, reset_ns);
+      #(reset_ns);
+      pix_rst_n = 1'b1;
+    end
   end
 
   function automatic int unknown_bits(input logic [63:0] value);
