@@ -48,18 +48,30 @@ proc via_geometry {via} {
     return $entry
 }
 
+# Half the width of a wire on a layer, under the path's non-default rule if it has one
+proc half_width {layer rule} {
+    if {$rule ne ""} {
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL"} { return [expr {[$layer_rule getWidth] / 2}] }
+    }
+    return [expr {[$layer getWidth] / 2}]
+}
+
 # Every metal shape of a net's wire as {layer x1 y1 x2 y2 kind}: path segments, via pads and patches
+# Patches are found in the wire's own words, where opcode 14 is a rectangle whose four offsets
+# start at the opcode's word, because the decoder hands them out only through reference arguments.
+set decoder [odb::dbWireDecoder]
 proc wire_shapes {wire} {
-    global layer_names
+    global layer_names decoder
     set shapes {}
     set rects {}
     set length [$wire length]
     for {set index 0} {$index < $length} {incr index} {
         if {([$wire getOpcode $index] & 0x1f) == 14} { lappend rects $index }
     }
-    set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     set layer ""
+    set rule ""
     set x ""
     set virtual 0
     while {1} {
@@ -68,7 +80,8 @@ proc wire_shapes {wire} {
             0 - 1 - 2 - 3 {
                 # Path, junction, short and virtual wire all restart from the point that follows
                 set layer [$decoder getLayer]
-                set half [expr {[$layer getWidth] / 2}]
+                set rule ""
+                set half [half_width $layer $rule]
                 set x ""
                 set virtual [expr {$opcode == 3}]
             }
@@ -98,7 +111,7 @@ proc wire_shapes {wire} {
                     lappend shapes [list $name [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] via]
                 }
                 set layer [expr {$layer eq $bottom ? $top : $bottom}]
-                set half [expr {[$layer getWidth] / 2}]
+                set half [half_width $layer $rule]
             }
             8 {
                 set rects [lassign $rects index]
@@ -106,8 +119,12 @@ proc wire_shapes {wire} {
                 lappend shapes [list [dict get $layer_names $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] patch]
             }
             11 {
-                set rule [$decoder getRule]
-                if {$rule ne "NULL"} { set half [expr {[$rule getWidth] / 2}] }
+                set layer_rule [$decoder getRule]
+                if {$layer_rule ne "NULL"} {
+                    set rule [$layer_rule getNonDefaultRule]
+                    if {$rule eq "NULL"} { set rule "" }
+                    set half [half_width $layer $rule]
+                }
             }
             12 break
         }
