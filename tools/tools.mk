@@ -16,3 +16,8 @@ LAYOUT_RUN := env $(LAYOUT_HOOKS) laypnr -exit
 EQ_DIR = $(BUILD)/eqcheck
 EQ_TOOL_INPUTS := tools/eqcheck.sh
 EQ_RUN = tools/eqcheck.sh $(EQ_DIR) $(NETLIST) $(SYNTH_DIR)/stages $(P) $(RTL)
+
+# Equivalence of the routed netlist with the RTL, scan held off
+EQ_ROUTED_DIR = $(BUILD)/eqcheck_routed
+EQ_ROUTED_TOOL_INPUTS := tools/eqcheck_routed.sh
+EQ_ROUTED_RUN = tools/eqcheck_routed.sh $(EQ_ROUTED_DIR) $(FINAL).v $(SYNTH_DIR)/stages $(P) $(RTL)

@@ -1,0 +1,51 @@
+#!/bin/sh
+# Proves the routed netlist equal to the RTL in functional mode: tools/eqcheck_routed.sh WORK NETLIST STAGES P RTL..
+# Scan is held off and the chain outputs, which the RTL ties low, are left out of both sides.
+set -eu
+work=$(realpath -m "$1")
+netlist=$2
+stages=$3
+param_p=$4
+shift 4
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+libs="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+for size in 1024x64 512x32 256x32; do
+    libs="$libs $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib"
+done
+
+# eqcheck wants real paths and its inputs one folder below its working folder
+rm -rf "$work"
+mkdir -p "$work/in"
+lib_args=""
+for lib in $libs; do lib_args="$lib_args --lib $lib"; done
+gatesyn ref --top rybnikon_trk $lib_args -G P=$param_p --remove-port scan_out \
+    --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
+
+# Fill cells out, scan_out an inner wire
+sed -e '/^ *sg13g2_fill_[0-9]* /d' \
+    -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
+    -e '/^    scan_out,$/d' "$netlist" > "$work/in/net.v"
+cp -r "$(realpath "$stages")" "$work/in/stages"
+
+lib_list=$(for lib in $libs; do printf "'%s', " "$lib"; done)
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'rybnikon_trk'
+verilog_design2_top: 'rybnikon_trk'
+liberty_files: [${lib_list%, }]
+mode: settled
+golden_x: dont_care
+coarse_cells: true
+clock: ['clk', 'pix_clk']
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+hints: ['in/stages']
+threads: 4
+budget_wall_s: 3600
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+JOB
+cd "$work"
+eqcheck --config job.yaml
