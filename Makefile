@@ -20,7 +20,7 @@ FLOW_CORNERS := $(FLOW_BASE) flow/open_corners.tcl $(LAYOUT_TOOL_INPUTS)
 FLOORPLAN_INPUTS := $(FLOW_BASE) flow/floorplan.tcl flow/macros.tcl flow/tracks.tcl flow/pins.tcl \
     flow/scan_swap.tcl flow/power.tcl
 
-.PHONY: all synth floorplan place cts route check-floorplan early equivalence signoff-front signoff picture versions test clean
+.PHONY: all synth floorplan place cts route check-route equivalence-routed check-floorplan early equivalence signoff-front signoff picture versions test clean
 
 all: place
 
@@ -93,6 +93,14 @@ equivalence: synth
 	$(STAGE) equivalence --in $(NETLIST) $(RTL) $(EQ_TOOL_INPUTS) --out $(EQ_DIR)/report.json \
 	    --log $(BUILD)/equivalence.log -- $(EQ_RUN)
 	@tail -3 $(BUILD)/equivalence.log
+
+equivalence-routed: route
+	$(STAGE) equivalence_routed --in $(FINAL).v $(RTL) $(EQ_ROUTED_TOOL_INPUTS) --out $(EQ_ROUTED_DIR)/report.json \
+	    --log $(BUILD)/equivalence_routed.log -- $(EQ_ROUTED_RUN)
+	@tail -3 $(BUILD)/equivalence_routed.log
+
+check-route: route
+	python3 scripts/check_route.py $(REPORTS) signoff/pending $(SIGNOFF_CONFIG)
 
 picture:
 	DEF=$(LAYOUT_DIR)/4_placed.def PNG=$(REPORTS)/placed.png QT_QPA_PLATFORM=offscreen \

@@ -13,7 +13,10 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
-# Tree
+source flow/clock_trunk.tcl
+
+# Tree below the trunk and the pixel clock's own. The builder keeps the trunk, which is
+# dont_touch, and balances the branches behind the clock gates against the rest.
 set tree_args [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter]
 if {[info exists ::env(CLOCK_TREE_HOOK)]} { source $::env(CLOCK_TREE_HOOK) }
@@ -62,12 +65,16 @@ proc driver_distance {net x y} {
 # SRAM's edge earlier than their own. Nets with a free place under the fanout limit qualify.
 set dbu [$block getDbUnitsPerMicron]
 set macro_report [open $reports/macro_clocks.rpt w]
+set trees {}
+foreach {inst root_name} $macro_clocks {
+    if {![dict exists $trees $root_name]} { dict set trees $root_name [buffered_nets [$block findNet $root_name]] }
+}
 foreach {inst root_name} $macro_clocks {
     set pin [$inst findITerm $macro_clock_pin]
     set box [$pin getBBox]
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    set tree [buffered_nets [$block findNet $root_name]]
+    set tree [dict get $trees $root_name]
     set leaf_depth ""
     set leaf_distance 0
     foreach {net depth} $tree {
@@ -91,11 +98,27 @@ foreach {inst root_name} $macro_clocks {
         }
     }
     if {$best eq ""} { error "no net of the $root_name tree has room for [$inst getName]" }
-    $pin connect $best
+
+    # A buffer outside the halo by the pin drives it, so the long branch keeps a sharp edge
+    set macro_box [$inst getBBox]
+    set halo [expr {round($halo_pin * $dbu)}]
+    set by [expr {$py - [$macro_box yMin] < [$macro_box yMax] - $py ? [$macro_box yMin] - $halo - round(4 * $dbu) : [$macro_box yMax] + $halo}]
+    set name clk_[string map {. _} [$inst getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] $name]
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $branch
+    $pin connect $branch
+    $buffer setLocation $px $by
+    $buffer setPlacementStatus PLACED
     puts $macro_report [format "%-22s %-32s level %2d of %2d %8.1f um" [$inst getName] [$best getName] \
         $best_depth $leaf_depth [expr {$best_distance / double($dbu)}]]
 }
 close $macro_report
+
+detailed_placement
+global_connect
 
 # Constraints again, with the tree
 set ::clock_tree_built 1
@@ -106,8 +129,9 @@ report_worst_slack -max -digits 3 > $reports/cts_before_repair.rpt
 report_worst_slack -min -digits 3 >> $reports/cts_before_repair.rpt
 
 # Repair
-repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+buffer_bare_ports $port_buffer {clk pix_clk}
 detailed_placement
 check_placement -verbose
 

@@ -8,9 +8,10 @@ foreach port $held_inputs {
 }
 
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 detailed_placement
 repair_timing -setup
+buffer_bare_ports $port_buffer {clk pix_clk}
 detailed_placement
 check_placement -verbose
 

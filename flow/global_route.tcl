@@ -13,8 +13,9 @@ report_worst_slack -max -digits 3 > $reports/grt_before_repair.rpt
 report_worst_slack -min -digits 3 >> $reports/grt_before_repair.rpt
 
 # Repair, then route what the repair changed
-repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+buffer_bare_ports $port_buffer {clk pix_clk}
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $reports/congestion.rpt -verbose

@@ -83,6 +83,8 @@ set port_buffer sg13g2_buf_4
 set held_inputs {scan_en test_mode}
 
 # Clock tree
+set trunk_buffer sg13g2_buf_16
+set trunk_step 1000.0
 set macro_clock_pin A_CLK
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
@@ -93,6 +95,13 @@ set clock_max_skew 0.40
 # SRAM clock pins join this many levels above the nearest register leaf
 set macro_clock_lead 3
 set hold_margin 0.08
+set macro_clock_buffer sg13g2_buf_8
+
+# Repair margins. Sign-off takes the slow corner's wires at 1.12 times the nominal capacitance that
+# the flow extracts, so limits and setup keep that much in hand.
+set cap_margin 15
+set slew_margin 10
+set setup_margin 0.15
 
 # Global routing, capacity kept back on the crowded lower layers
 set routing_adjustments {Metal2 0.40 Metal3 0.30 Metal4 0.15 Metal5 0.15}

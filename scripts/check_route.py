@@ -5,8 +5,12 @@ does not list."""
 import fnmatch
 import re
 import sys
+import tomllib
 
-reports, pending = sys.argv[1], sys.argv[2]
+reports, pending, config = sys.argv[1], sys.argv[2], sys.argv[3]
+with open(config, "rb") as handle:
+    unread = [name for entry in tomllib.load(handle).get("allow", [])
+              if entry["what"] == "unread_input" for name in entry["names"]]
 rows = [line.split()[0] for line in open(pending) if line.strip() and not line.startswith("#")]
 
 
@@ -60,15 +64,20 @@ elif listed("rybnikon_trk:routing:rules/*"):
 else:
     failures.append(f"router DRC markers {markers}, and rybnikon_trk:routing:rules is not pending")
 
-unconstrained = read("final_unconstrained.rpt")
-count = re.search(r"There (?:are|is) (\d+) unconstrained endpoint", unconstrained)
-endpoints = int(count.group(1)) if count else 0
-if count is None and unconstrained.strip():
+# Inputs that the interface leaves unread have no load, and the timer lists them as endpoints
+unconstrained = read("final_unconstrained.rpt").splitlines()
+count = re.search(r"There (?:are|is) (\d+) unconstrained endpoint", "\n".join(unconstrained))
+names = [line.strip() for line in unconstrained[1:] if line.strip()]
+if unconstrained and count is None:
     failures.append("unconstrained endpoint report not understood")
-elif endpoints:
-    failures.append(f"{endpoints} unconstrained endpoints")
+elif count and int(count.group(1)) != len(names):
+    failures.append("unconstrained endpoint report lists fewer names than its count")
 else:
-    results.append("unconstrained endpoints 0")
+    left = [name for name in names if name not in unread]
+    if left:
+        failures.append(f"{len(left)} unconstrained endpoints: {' '.join(left[:5])}")
+    else:
+        results.append(f"unconstrained endpoints 0 ({len(names)} unread inputs of the interface left out)")
 
 for line in results:
     print(f"check_route: {line}")

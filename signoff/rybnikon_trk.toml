@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/rybnikon_trk.v"
-def = "build/layout/4_placed.def"
+def = "build/layout/8_final.def"
+gds = "build/layout/rybnikon_trk.gds"
 
 # Functional mode first, then scan shift
 [[mode]]
@@ -90,6 +91,46 @@ sources.VSS = [
     ["TopMetal1", 3680.16, 100.0], ["TopMetal1", 3680.16, 300.0], ["TopMetal1", 3680.16, 500.0], ["TopMetal1", 3680.16, 700.0], ["TopMetal1", 3680.16, 900.0], ["TopMetal1", 3680.16, 1100.0], ["TopMetal1", 3680.16, 1300.0], ["TopMetal1", 3680.16, 1500.0], ["TopMetal1", 3680.16, 1700.0], ["TopMetal1", 3680.16, 1900.0], ["TopMetal1", 3680.16, 2100.0],
     ["TopMetal1", 3879.84, 100.0], ["TopMetal1", 3879.84, 300.0], ["TopMetal1", 3879.84, 500.0], ["TopMetal1", 3879.84, 700.0], ["TopMetal1", 3879.84, 900.0], ["TopMetal1", 3879.84, 1100.0], ["TopMetal1", 3879.84, 1300.0], ["TopMetal1", 3879.84, 1500.0], ["TopMetal1", 3879.84, 1700.0], ["TopMetal1", 3879.84, 1900.0], ["TopMetal1", 3879.84, 2100.0],
 ]
+
+# Crossings between clk and pix_clk, and the two resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pixel_in.u_rpl_fifo.rd_gray", "u_pixel_in.u_rpl_fifo.wr_gray", "u_pixel_in.u_sen_fifo.rd_gray", "u_pixel_in.u_sen_fifo.wr_gray"]
+reason = "Gray-coded FIFO pointers, each through a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pixel_in.u_rpl_fifo.storage", "u_pixel_in.u_sen_fifo.storage"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n"]
+modes = ["func"]
+reason = "pixel reset, asserted asynchronously and released through a synchronizer in each domain"
+
+# Result bits 43:41 and 63:58 are zero by the interface's result format
+[[allow]]
+what = "constant_output"
+names = ["res_data[41]", "res_data[42]", "res_data[43]", "res_data[58]", "res_data[59]", "res_data[60]", "res_data[61]", "res_data[62]", "res_data[63]"]
+reason = "result bits 43:41 and 63:58 are defined as zero"
+
+# Request bits 61:56 belong to no field of any request kind and are ignored
+[[allow]]
+what = "unread_input"
+names = ["req_data[56]", "req_data[57]", "req_data[58]", "req_data[59]", "req_data[60]", "req_data[61]"]
+reason = "request bits 61:56 are ignored by every request kind"
+
+# Decks: the extra rules of the kit run on one core for over an hour at this size and are left out,
+# as a release run of a block over 10,000 cells does
+[decks]
+extra_rules = false
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
