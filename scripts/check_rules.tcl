@@ -195,11 +195,13 @@ while {[llength $queue]} {
 }
 if {[llength $trunks] + [llength $leaves] == 0 && [llength $problems] == 0} { lappend problems "cannot run: no clock net found" }
 
-# A piece on another layer is pin access when it lies within the allowance of a pin of its own net.
+# A piece on another layer is pin access when it is no longer than the allowance and lies within
+# the allowance of a pin shape of its own net. Longer pieces beside a wide pin still count.
 set allowance [expr {round($pin_access * $dbu)}]
 set access_pieces 0
 set access_length 0
 set access_longest 0
+set access_example "none"
 set off_layer 0
 set pieces {}
 set layer_counts {}
@@ -234,7 +236,7 @@ foreach net $trunks {
         if {$kind eq "segment"} { set trunk_length [expr {$trunk_length + $size}] }
         if {$layer in $allowed} continue
         set near 0
-        foreach pin $pins {
+        foreach pin [expr {$size <= $allowance ? $pins : {}}] {
             lassign $pin px1 py1 px2 py2
             if {$x1 >= $px1 - $allowance && $y1 >= $py1 - $allowance && $x2 <= $px2 + $allowance && $y2 <= $py2 + $allowance} {
                 set near 1
@@ -244,7 +246,10 @@ foreach net $trunks {
         if {$near} {
             incr access_pieces
             set access_length [expr {$access_length + $size}]
-            set access_longest [expr {max($access_longest, $size)}]
+            if {$size > $access_longest} {
+                set access_longest $size
+                set access_example "[$net getName] $layer $kind [box_um [list $x1 $y1 $x2 $y2]]"
+            }
         } else {
             incr off_layer
             dict incr layer_counts $layer
@@ -261,7 +266,7 @@ if {[llength $pieces]} {
 foreach piece [lsort -real -decreasing -index 0 $pieces] { lappend problems [lindex $piece 1] }
 if {!$routed} { set problems [linsert $problems 0 "cannot run: no net in the DEF has a routed wire"] }
 verdict clock_trunk_layers $off_layer \
-    "([llength $trunks] trunk and [llength $leaves] leaf nets, $sinks sinks, [um $trunk_length] um of trunk; $access_pieces pin-access pieces off $clock_layers within $pin_access um of a pin of their net, [um $access_length] um in all and [um $access_longest] um the longest, allowed)" \
+    "([llength $trunks] trunk and [llength $leaves] leaf nets, $sinks sinks, [um $trunk_length] um of trunk; $access_pieces pin-access pieces off $clock_layers, each at most $pin_access um long and within $pin_access um of a pin of its net, [um $access_length] um in all, allowed, the longest [um $access_longest] um: $access_example)" \
     $problems
 
 # Pin-access padding, fill and decap cells aside

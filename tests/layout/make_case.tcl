@@ -189,6 +189,10 @@ if {$case ne "no_wires"} {
             $encoder newPath [layer Metal2] ROUTED
             $encoder addPoint [dbu 100.32] [dbu 32.0]
             $encoder addPoint [dbu 100.32] [dbu 52.0]
+            # A 3 um Metal3 run over the wide output pin of u_clk_root, too long to be pin access
+            $encoder newPath [layer Metal3] ROUTED
+            $encoder addPoint [dbu 21.92] [dbu 13.64]
+            $encoder addPoint [dbu 24.92] [dbu 13.64]
         }
         if {$case eq "reserved" && $name eq "q0"} {
             # Metal4 on reserved track 100 in the logic area, and on track 400 over the macro

@@ -33,7 +33,7 @@ done
 # Rules
 rules() { env DEF="$1" openroad -exit -no_init scripts/check_rules.tcl; }
 expect rules_clean 0 '^PASS padding 0 .*sg13g2_fill_1 1' rules "$out/clean.def"
-expect rules_trunk_metal2 1 '^FAIL clock_trunk_layers 1 ' rules "$out/trunk_metal2.def"
+expect rules_trunk_metal2 1 '^FAIL clock_trunk_layers 2 ' rules "$out/trunk_metal2.def"
 expect rules_padding 1 '^FAIL padding 1 ' rules "$out/padding.def"
 expect rules_reserved 1 '^FAIL reserved_tracks 5 .*inside macro footprints 1 routed' rules "$out/reserved.def"
 expect rules_reserved_patch 1 '^     q0: patch \(48\.36 49\.90\) \(49\.06 50\.10\)' rules "$out/reserved.def"
