@@ -77,9 +77,12 @@ proc trace {port} {
     set sinks {}
     set buffers 0
     set queue [list [list [[$block findBTerm $port] getNet] 0]]
+    set seen {}
     while {[llength $queue]} {
         set queue [lassign $queue entry]
         lassign $entry net inversions
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
             set inst [$iterm getInst]
@@ -175,8 +178,8 @@ foreach name {clk pix_clk} {
             [tcl::mathfunc::min {*}$register_times] [tcl::mathfunc::max {*}$register_times]]
     }
     set ranked [lsort -real -index 1 $arrivals]
-    puts "     latest:   [join [lmap entry [lrange [lreverse $ranked] 0 4] { format "%s %.3f" {*}$entry }] {, }]"
-    puts "     earliest: [join [lmap entry [lrange $ranked 0 4] { format "%s %.3f" {*}$entry }] {, }]"
+    puts "     latest:   [join [lmap entry [lrange [lreverse $ranked] 0 4] { format "%s %.3f" {*}[lrange $entry 0 1] }] {, }]"
+    puts "     earliest: [join [lmap entry [lrange $ranked 0 4] { format "%s %.3f" {*}[lrange $entry 0 1] }] {, }]"
     if {[llength $others]} { puts "     [llength $others] loads that are no clock pins, left out: [join [lrange $others 0 4] {, }]" }
     foreach problem $problems { puts "     $problem" }
     if {[llength $problems]} { incr failures }
