@@ -2,6 +2,7 @@
 """Writes the testbench cases in tests/cases from the reference model."""
 
 import argparse
+import bisect
 import heapq
 import os
 import random
@@ -23,6 +24,20 @@ LATE_ALLOWED, OPTIONAL, DENSE, CONVERGENCE = 1, 2, 4, 8
 
 REPLAY_START = (8, 340, 510)
 REPLAY_LAST_LINE = 500
+# Level-2 rows sent again after their own, at the level-2 offset of the next three lines
+JUNK_START = REPLAY_START[2]
+
+# A long line holds 640 pixels, the frame-valid fall and 4 clocks of blanking.
+LONG_LINE = 648
+# A short line carries one sensor pixel and no replay row.
+SHORT_LINE = 8
+MAX_LONG_RANGES = 7
+# Long lines kept after a track is released, so that it ends before any slot moves on
+RELEASE_TAIL = 8
+# Long ranges this close together are merged
+MERGE_GAP = 6
+# Full lines before a sensor hole, so that the band holds the frame when the hole ends
+HOLE_LEAD = 4
 
 # Pixel clocks around a reset in which a row may or may not have been written.
 CUT_MARGIN = 32
@@ -57,8 +72,9 @@ def scene_pyramid(scene, k):
 # Run description
 
 class Run:
-    def __init__(self, name, scene, line_clocks=700, frame_lines=502, frames=1, full=None,
-                 withhold=None, ready=(255, 0)):
+    def __init__(self, name, scene, line_clocks=LONG_LINE, frame_lines=502, frames=1, full=None,
+                 withhold=None, ready=(255, 0), short_lines=True, junk=True, early=True,
+                 hole=None):
         if frames > 1 and frame_lines <= REPLAY_LAST_LINE:
             raise DesignError("%s: replays of successive frames would overlap" % name)
         self.name = name
@@ -69,16 +85,39 @@ class Run:
         self.full = full
         self.withhold = withhold
         self.ready = ready
+        self.short_lines = short_lines
+        self.junk = junk
+        self.early = early
+        self.hole = hole
         self.events = []
         self.flags = {}
+        self.set_long_ranges(None)
+
+    def set_long_ranges(self, ranges):
+        """ranges: (first, last) absolute line numbers that are long, or None for all lines."""
+        self.long_ranges = ranges
+        self.short_clocks = SHORT_LINE if ranges is not None else 0
+        total = (self.frames + 2) * self.frame_lines
+        starts = [0]
+        for line in range(total):
+            starts.append(starts[-1] + self.line_length(line))
+        self.starts = starts
+
+    def is_long(self, absolute):
+        if self.long_ranges is None:
+            return True
+        return any(first <= absolute <= last for first, last in self.long_ranges)
+
+    def line_length(self, absolute):
+        return self.line_clocks if self.is_long(absolute) else self.short_clocks
 
     def clock(self, frame, line, offset=0):
-        return (frame * self.frame_lines + line) * self.line_clocks + offset
+        return self.starts[frame * self.frame_lines + line] + offset
 
     def when(self, clock):
-        line, offset = divmod(int(clock), self.line_clocks)
-        frame, line = divmod(line, self.frame_lines)
-        return frame, line, offset
+        absolute = bisect.bisect_right(self.starts, int(clock)) - 1
+        frame, line = divmod(absolute, self.frame_lines)
+        return frame, line, int(clock) - self.starts[absolute]
 
     def request(self, when, word, flags=0):
         self.events.append((self._time(when), OP_REQUEST, word))
@@ -111,7 +150,7 @@ def cut_clocks(run):
         for k in range(run.frames):
             sensor_start = run.clock(k, 0, -4)
             replay_start = run.clock(k, 2, 0)
-            replay_end = run.clock(k, REPLAY_LAST_LINE, 700)
+            replay_end = run.clock(k, REPLAY_LAST_LINE + 1) - 1
             if sensor_start - CUT_MARGIN <= release and start <= sensor_start + CUT_MARGIN:
                 raise DesignError("%s: reset overlaps the start of frame %d" % (run.name, k))
             if replay_start - CUT_MARGIN <= release and start <= replay_start + CUT_MARGIN:
@@ -154,8 +193,10 @@ def band_states(run):
     for k in range(run.frames):
         bands = []
         level_states = []
+        hole_first, hole_last = run.hole or (1, 0)
         for line in range(480):
-            if full_first <= line <= full_last:
+            if full_first <= line <= full_last and run.is_long(k * run.frame_lines + line) \
+                    and not hole_first <= line <= hole_last:
                 level_states.append(row_state(run.clock(k, line), run.clock(k, line, 639),
                                               sensor_cut[k]))
             else:
@@ -176,6 +217,8 @@ def band_states(run):
                 last = first + model.WIDTH[level] // 2
                 state = row_state(first, last, replay_cut[k])
                 if run.withhold and run.withhold == (level, row, k):
+                    state = ABSENT
+                if not run.is_long(k * run.frame_lines + line):
                     state = ABSENT
                 rows.append((state, run.clock(k, line + 1)))
             bands.append(rows)
@@ -232,6 +275,7 @@ def simulate(run):
     """Play the events into the model and collect the expected results."""
     states = band_states(run)
     block = model.Block()
+    run.scheduled = []
     expectations = []
     traces = {}
     heap = []
@@ -271,6 +315,7 @@ def simulate(run):
         job["tb"] = k
         job["flags"] = flags
         job["accepted"] = accepted
+        run.scheduled.append(job)
         count[0] += 1
         generation[job["id"]] = count[0]
         if k >= run.frames:
@@ -382,17 +427,26 @@ def header_words(run, events, expectations):
     if run.withhold:
         level, row, frame = run.withhold
         withhold = 1 | (level << 1) | (row << 4) | (frame << 16)
+    ranges = run.long_ranges or []
+    hole = 0
+    if run.hole:
+        hole = 1 | (run.hole[0] << 8) | (run.hole[1] << 24)
+    if len(ranges) > MAX_LONG_RANGES:
+        raise DesignError("%s: %d long ranges, at most %d" % (run.name, len(ranges),
+                                                               MAX_LONG_RANGES))
     words = [
         MAGIC,
         scene["seed_a"] | (scene["seed_b"] << 32),
         (scene["mx"] & 0xFFFF) | ((scene["my"] & 0xFFFF) << 16) | (x0 << 32) | (x1 << 48),
         y0 | (y1 << 16) | (run.line_clocks << 32) | (run.frame_lines << 48),
         run.frames | (full_first << 16) | (full_last << 32),
-        withhold,
+        withhold | (int(run.junk) << 24) | (int(run.early) << 25),
         run.ready[0] | (run.ready[1] << 32),
         (events // 2) | (expectations << 32),
+        run.short_clocks | (len(ranges) << 16) | (hole << 24),
     ]
-    return words + [0] * 8
+    words += [first | (last << 16) for first, last in ranges]
+    return words + [0] * (16 - len(words))
 
 
 def hex_text(words):
@@ -497,7 +551,8 @@ def build_dense():
     # The scene moves down by 1.25 rows and the predictions miss that, so every track
     # corrects downward at level 2, the case that would hold contexts waiting for rows if
     # eligibility did not cover the whole vertical range.
-    run = Run("dense", scene_for("dense", 21, 80), line_clocks=858, frame_lines=525)
+    run = Run("dense", scene_for("dense", 21, 80), line_clocks=858, frame_lines=525,
+              short_lines=False, junk=False, early=False)
     rng = random.Random("dense")
     tracks = []
     for track_id, x in enumerate(spread(1280, 39104, 64)):
@@ -658,11 +713,18 @@ def build_level2():
     for index, (y, x) in enumerate(zip(starts, xs)):
         u = (x, y)
         tracks.append((index, u, (u[0] + run.scene["mx"] + rng.randint(-4, 4), 203 * 64)))
-    run.full = needed_lines([(u, v) for _, u, v in tracks])
+    # Sensor lines 147 to 176 are cut to one pixel, so the first word of line 177 makes the
+    # current level-0 band step over 30 rows while it holds the pixel stream. Line 177 is the
+    # first source line of level-2 row 45, the lowest that these tracks read.
+    run.hole = (147, 176)
+    run.full = (run.hole[0] - HOLE_LEAD, needed_lines([(u, v) for _, u, v in tracks])[1])
     start_tracks(run, (0, 0, 0), tracks)
     request_tracks(run, (0, 0, 0), tracks)
 
     def check(expectations, traces):
+        lowest = min(model.row_range(item["job"]["c"], 2)[0] for item in tracked(expectations))
+        require(run, 4 * lowest - 3 == run.hole[1] + 1,
+                "the first line after the hole must feed level-2 row %d" % lowest)
         best = 0
         deepest = 0
         for item in tracked(expectations):
@@ -725,7 +787,9 @@ def build_backpressure():
     rng = random.Random("backpressure")
     xs = spread(2000, 37000, 64)
     rng.shuffle(xs)
-    tracks = track_group(rng, run, 0, [(x, 3072 - 24 * track_id) for track_id, x in enumerate(xs)])
+    tracks = track_group(rng, run, 0, [(x, 3072 - 24 * index) for index, x in enumerate(xs)])
+    # IDs in steps of 8 reach every group of 32 waiting bits, up to ID 504.
+    tracks = [(8 * index, u, v) for index, u, v in tracks]
     run.full = needed_lines([(u, v) for _, u, v in tracks])
     start_tracks(run, (0, 0, 0), tracks)
     request_tracks(run, (0, 0, 0), tracks)
@@ -734,6 +798,7 @@ def build_backpressure():
         items = tracked(expectations)
         require(run, len(items) == 64 and all(fields(item)["status"] == model.OK
                                                for item in items), "all 64 must be OK")
+        require(run, max(fields(item)["id"] for item in items) == 504, "IDs must reach 504")
         immediate = sum(1 for item in expectations if item["kind"] == "immediate")
         return "64 OK after %d immediate answers at 25 %% res_ready, worst error %d/64" % (
             immediate, converged(run, items))
@@ -890,9 +955,64 @@ BUILDERS = (build_dense, build_converge, build_statuses, build_withheld, build_b
             build_reset_pixel, build_reset_sweep, build_frames)
 
 
+def long_ranges(run, expectations):
+    """Absolute lines that must be long: the rows that each waiting track reads in both frames,
+    a few lines after its release, and the lines of events with an offset."""
+    lines = []
+    for job in run.scheduled:
+        if job["tb"] >= run.frames:
+            continue
+        base = job["tb"] * run.frame_lines
+        first = INFINITY
+        last = 0
+        for level in range(3):
+            lo, hi = model.row_range(job["c"], level)
+            first = min(first, max(0, (lo << level) - (1 << level) + 1))
+            last = max(last, sensor_line(level, hi), replay_line(level, hi))
+        lines.append((base + max(0, first - 4), base + last + 1))
+    for item in expectations:
+        if item["job"] is not None:
+            frame, line, _ = run.when(item["clock"])
+            released = frame * run.frame_lines + line
+            lines.append((released, released + (RELEASE_TAIL if item["kind"] == "tracked" else 1)))
+    for time, op, _ in run.events:
+        frame, line, offset, _ = time
+        absolute = frame * run.frame_lines + line
+        if offset >= SHORT_LINE:
+            lines.append((absolute, absolute + offset // run.line_clocks + 1))
+        # Keep the window in which a core reset may lose results as long as it was.
+        if op in (OP_CORE_RESET, OP_BOTH_RESETS):
+            lines.append((max(0, absolute - LOSS_WINDOW_LINES), absolute))
+    if run.hole:
+        for k in range(run.frames):
+            base = k * run.frame_lines
+            lines.append((base + run.hole[0] - HOLE_LEAD, base + run.hole[0] - 1))
+    merged = []
+    for first, last in sorted(lines):
+        if merged and first <= merged[-1][1] + MERGE_GAP:
+            merged[-1] = (merged[-1][0], max(merged[-1][1], last))
+        else:
+            merged.append((first, last))
+    while len(merged) > MAX_LONG_RANGES:
+        gaps = [merged[i + 1][0] - merged[i][1] for i in range(len(merged) - 1)]
+        i = gaps.index(min(gaps))
+        merged[i:i + 2] = [(merged[i][0], merged[i + 1][1])]
+    return merged
+
+
 def generate(builder, compare=False):
     run, check = builder()
     expectations, traces = simulate(run)
+    if run.short_lines:
+        # Lines that no track needs are made short, and every expected result must stay the same.
+        run.set_long_ranges(long_ranges(run, expectations))
+        fast, traces = simulate(run)
+        before = Counter((item["word"], item["flags"]) for item in expectations)
+        after = Counter((item["word"], item["flags"]) for item in fast)
+        if before != after:
+            raise DesignError("%s: short lines change the expected results (%s)" % (
+                run.name, ", ".join(describe(word) for word, _ in ((before - after) + (after - before)).elements())))
+        expectations = fast
     require(run, run.full is not None, "no full-line range")
     note = check(expectations, traces)
     required = [item["clock"] for item in expectations if not item["flags"] & OPTIONAL]
@@ -912,11 +1032,20 @@ def generate(builder, compare=False):
     optional = sum(1 for _, flags in words if flags & OPTIONAL)
     late = sum(1 for _, flags in words if flags & LATE_ALLOWED)
     cycles = 4 * (end_clock + 64 + 8)
+    long_lines = sum(last - first + 1 for first, last in run.long_ranges or [])
     summary = ", ".join("%s %d" % (model.STATUS_NAMES[s], n) for s, n in sorted(statuses.items()))
     print("%-12s %3d results (%s)" % (run.name, len(words), summary))
     print("%-12s %d optional, %d LATE allowed, ends at frame %d line %d, about %d core cycles"
           % ("", optional, late, run.when(end_clock)[0], run.when(end_clock)[1], cycles))
+    if run.long_ranges is not None:
+        print("%-12s long lines %s (%d)" % ("", ", ".join("%d-%d" % pair for pair in run.long_ranges),
+                                           long_lines))
     print("%-12s %s" % ("", note))
+
+
+def describe(word):
+    fields = model.decode_result(word)
+    return "id %d %s" % (fields["id"], model.STATUS_NAMES[fields["status"]])
 
 
 def main():

@@ -15,6 +15,11 @@ module rybnikon_trk_tb;
   localparam longint WATCHDOG_CYCLES = 200000;
   localparam longint DRAIN_CYCLES = 1000;
   localparam int ERROR_PRINTS = 40;
+  localparam int LONG_LINE_MIN = 648;
+  localparam int SHORT_LINE_MIN = 8;
+  localparam int MAX_LONG_RANGES = 7;
+  localparam int REPLAY_LAST_LINE = 500;
+  localparam longint TABLE_CLEAR_CYCLES = 1040;
 
   localparam logic [3:0] ST_OK = 4'd0;
   localparam logic [3:0] ST_FB_REJECT = 4'd1;
@@ -87,6 +92,16 @@ module rybnikon_trk_tb;
   int withhold_level = 0;
   int withhold_row = 0;
   int withhold_frame = 0;
+  bit junk_rows = 1'b0;
+  bit early_bursts = 1'b0;
+  bit hole = 1'b0;
+  int hole_first = 0;
+  int hole_last = 0;
+  int short_clocks = 0;
+  int long_count = 0;
+  int long_first [MAX_LONG_RANGES];
+  int long_last [MAX_LONG_RANGES];
+  longint line_starts [];
   int ready_prob = 255;
   int unsigned ready_state = 32'h1;
   int event_count = 0;
@@ -121,6 +136,8 @@ module rybnikon_trk_tb;
   longint cycle = 0;
   bit     checks_on = 1'b0;
   longint core_release = 0;
+  longint core_released_at = -1;
+  logic   core_reset_before = 1'b0;
   longint pixel_release = 0;
   bit     finishing = 1'b0;
   longint finish_cycle = 0;
@@ -158,8 +175,23 @@ module rybnikon_trk_tb;
     return now_ps() / PIX_PS - ORIGIN_EDGE;
   endfunction
 
+  // Lines outside the long ranges are short, with one sensor pixel and no replay row.
+  function automatic bit is_long(int absolute);
+    if (short_clocks == 0) return 1'b1;
+    for (int i = 0; i < long_count; i++)
+      if (absolute >= long_first[i] && absolute <= long_last[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void make_line_starts();
+    line_starts = new[(frames + 2) * frame_lines + 1];
+    line_starts[0] = 0;
+    for (int line = 1; line < line_starts.size(); line++)
+      line_starts[line] = line_starts[line - 1] + longint'(is_long(line - 1) ? line_clocks : short_clocks);
+  endfunction
+
   function automatic longint line_start(int frame, int line);
-    return (longint'(frame) * frame_lines + longint'(line)) * line_clocks;
+    return line_starts[frame * frame_lines + line];
   endfunction
 
   // An event acts at the (phase + 1)-th rising clk edge after the pix_clk edge of its time.
@@ -211,14 +243,32 @@ module rybnikon_trk_tb;
     withhold_level = int'(stim[5][2:1]);
     withhold_row = int'(stim[5][12:4]);
     withhold_frame = int'(stim[5][23:16]);
+    junk_rows = stim[5][24];
+    early_bursts = stim[5][25];
+    short_clocks = int'(stim[8][15:0]);
+    long_count = int'(stim[8][23:16]);
+    hole = stim[8][24];
+    hole_first = int'(stim[8][40:32]);
+    hole_last = int'(stim[8][56:48]);
     ready_prob = int'(stim[6][7:0]);
     ready_state = mix32(stim[6][63:32]);
     if (ready_state == 0) ready_state = 32'h1;
     event_count = int'(stim[7][31:0]);
     expect_count = int'(stim[7][63:32]);
 
-    if (line_clocks < 700) return bad_case($sformatf("line_clocks %0d is below 700", line_clocks));
+    if (line_clocks < LONG_LINE_MIN)
+      return bad_case($sformatf("line_clocks %0d is below %0d", line_clocks, LONG_LINE_MIN));
     if (frame_lines < 480) return bad_case($sformatf("frame_lines %0d is below 480", frame_lines));
+    if (short_clocks != 0 && short_clocks < SHORT_LINE_MIN)
+      return bad_case($sformatf("short lines of %0d clocks, at least %0d", short_clocks, SHORT_LINE_MIN));
+    if (long_count > MAX_LONG_RANGES)
+      return bad_case($sformatf("%0d long ranges, at most %0d", long_count, MAX_LONG_RANGES));
+    for (int i = 0; i < long_count; i++) begin
+      long_first[i] = int'(stim[9 + i][15:0]);
+      long_last[i] = int'(stim[9 + i][31:16]);
+      if (long_last[i] < long_first[i]) return bad_case($sformatf("long range %0d is empty", i));
+    end
+    make_line_starts();
     if (event_count > MAX_EVENTS) return bad_case($sformatf("%0d events, at most %0d", event_count, MAX_EVENTS));
     if (expect_count > MAX_EXPECTATIONS)
       return bad_case($sformatf("%0d expectations, at most %0d", expect_count, MAX_EXPECTATIONS));
@@ -305,10 +355,22 @@ module rybnikon_trk_tb;
     for (int frame = 0; frame < frames; frame++) begin
       for (int line = 0; line < HEIGHT; line++) begin
         start = line_start(frame, line);
-        full = line >= full_first && line <= full_last;
+        full = line >= full_first && line <= full_last && is_long(frame * frame_lines + line)
+            && !(hole && line >= hole_first && line <= hole_last);
+        // A line that starts before sen_fval rises is not part of the frame.
+        if (line == 0 && early_bursts) begin
+          pixel_at(start - 6);
+          sen_lval = 1'b1;
+          sen_data = 8'hA5;
+        end
         if (line == 0) begin
           pixel_at(start - 4);
           sen_fval = 1'b1;
+        end
+        if (line == 0 && early_bursts) begin
+          pixel_at(start - 2);
+          sen_lval = 1'b0;
+          sen_data = '0;
         end
         for (int x = 0; x < (full ? WIDTH : 1); x++) begin
           pixel_at(start + longint'(x));
@@ -319,23 +381,27 @@ module rybnikon_trk_tb;
         sen_lval = 1'b0;
         sen_data = '0;
         if (line == HEIGHT - 1) begin
-          pixel_at(start + longint'(WIDTH + 4));
+          pixel_at(start + longint'(full ? WIDTH + 4 : 5));
           sen_fval = 1'b0;
         end
       end
     end
   endtask
 
-  task automatic send_replay_row(scene_pyramid previous, longint start, int level, int row);
+  // A junk burst carries the header number given and the inverted pixels of the source row.
+  task automatic send_replay_row(scene_pyramid previous, longint start, int level, int row,
+                                 int header = -1);
     int beats;
+    logic [15:0] flip;
     beats = WIDTH >> (level + 1);
+    flip = header < 0 ? 16'h0000 : 16'hFFFF;
     pixel_at(start);
     rpl_lval = 1'b1;
     rpl_level = 2'(level);
-    rpl_data = 16'(row);
+    rpl_data = 16'(header < 0 ? row : header);
     for (int beat = 0; beat < beats; beat++) begin
       pixel_at(start + longint'(1 + beat));
-      rpl_data = {8'(previous.value(level, row, 2 * beat + 1)), 8'(previous.value(level, row, 2 * beat))};
+      rpl_data = flip ^ {8'(previous.value(level, row, 2 * beat + 1)), 8'(previous.value(level, row, 2 * beat))};
     end
     pixel_at(start + longint'(1 + beats));
     rpl_lval = 1'b0;
@@ -343,26 +409,58 @@ module rybnikon_trk_tb;
     rpl_data = '0;
   endtask
 
-  // The replay during frame k carries the pyramid of image k - 1.
+  function automatic bit replay_sent(int frame, int line, int level, int row);
+    if (row < 0 || row >= (HEIGHT >> level) || !is_long(frame * frame_lines + line)) return 1'b0;
+    return !(withhold && frame == withhold_frame && level == withhold_level && row == withhold_row);
+  endfunction
+
+  // The replay during frame k carries the pyramid of image k - 1. With junk rows on, the three
+  // lines after each level-2 row carry that row again, the row before it and a row number
+  // past the level's height, all of which the block must drop.
   task automatic drive_replay();
     int delay [LEVELS] = '{20, 15, 4};
     int offset [LEVELS] = '{8, 340, 510};
     int row;
+    int step;
+    int junk_header [3];
     scene_pyramid previous;
     for (int frame = 0; frame < frames; frame++) begin
       previous = new(scene, frame - 1);
+
+      // A burst that starts before rpl_fval rises is not part of the replay frame. Its beats
+      // read as a level-2 header of row 100, which would hide rows 0 to 100 if taken.
+      if (early_bursts) begin
+        pixel_at(line_start(frame, 2) - 3);
+        rpl_lval = 1'b1;
+        rpl_level = 2'd2;
+        rpl_data = 16'd100;
+      end
       pixel_at(line_start(frame, 2));
       rpl_fval = 1'b1;
-      for (int line = 2; line <= 500; line++) begin
+      if (early_bursts) begin
+        pixel_at(line_start(frame, 2) + 3);
+        rpl_lval = 1'b0;
+        rpl_level = '0;
+        rpl_data = '0;
+      end
+      for (int line = 2; line <= REPLAY_LAST_LINE; line++) begin
         for (int level = 0; level < LEVELS; level++) begin
           if (line < delay[level] || ((line - delay[level]) & ((1 << level) - 1)) != 0) continue;
           row = (line - delay[level]) >> level;
-          if (row >= (HEIGHT >> level)) continue;
-          if (withhold && frame == withhold_frame && level == withhold_level && row == withhold_row) continue;
+          if (!replay_sent(frame, line, level, row)) continue;
           send_replay_row(previous, line_start(frame, line) + longint'(offset[level]), level, row);
         end
+
+        // Junk level-2 rows
+        step = (line - delay[2]) & 3;
+        row = (line - delay[2]) >> 2;
+        if (!junk_rows || line < delay[2] || step == 0 || !is_long(frame * frame_lines + line)) continue;
+        if (!replay_sent(frame, line - step, 2, row)) continue;
+        junk_header = '{row, row - 1, 511 - row};
+        if (junk_header[step - 1] < 0) continue;
+        send_replay_row(previous, line_start(frame, line) + longint'(offset[2]), 2, row, junk_header[step - 1]);
       end
-      pixel_at(line_start(frame, 500) + 700);
+      pixel_at(line_start(frame, REPLAY_LAST_LINE + 1) - 1);
       rpl_fval = 1'b0;
     end
   endtask
@@ -526,6 +624,13 @@ module rybnikon_trk_tb;
     if (!rst_n && cycle >= 1) checks_on <= 1'b1;
     accepted = req_valid && req_ready === 1'b1;
     taken = res_valid === 1'b1 && res_ready;
+
+    // The table clear after a core reset keeps req_ready low for 1,040 cycles.
+    if (rst_n === 1'b1 && core_reset_before === 1'b0) core_released_at = cycle;
+    core_reset_before = rst_n;
+    if (req_ready === 1'b1 && core_released_at >= 0 && cycle - core_released_at < TABLE_CLEAR_CYCLES)
+      fail($sformatf("req_ready high %0d cycles after the core reset, within the table clear",
+                     cycle - core_released_at));
 
     result_id = res_data[40:32];
     request_id = req_data[40:32];
