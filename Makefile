@@ -110,7 +110,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 # Runs every check even after one fails, and ends on a count of both
-TEST_STEPS := signoff-front place check-floorplan early equivalence
+TEST_STEPS := signoff-front place check-floorplan early equivalence route check-route equivalence-routed
 test:
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \

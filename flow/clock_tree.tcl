@@ -103,9 +103,9 @@ foreach {inst root_name} $macro_clocks {
     set macro_box [$inst getBBox]
     set halo [expr {round($halo_pin * $dbu)}]
     set by [expr {$py - [$macro_box yMin] < [$macro_box yMax] - $py ? [$macro_box yMin] - $halo - round(4 * $dbu) : [$macro_box yMax] + $halo}]
-    set name clk_[string map {. _} [$inst getName]]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] $name]
-    set branch [odb::dbNet_create $block $name]
+    set name [string map {. _} [$inst getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkbuf_$name]
+    set branch [odb::dbNet_create $block clknet_$name]
     $branch setSigType CLOCK
     [$buffer findITerm A] connect $best
     [$buffer findITerm X] connect $branch

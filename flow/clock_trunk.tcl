@@ -35,15 +35,15 @@ set index 0
 foreach {x y} $points {
     set buffer [insert_buffer -net $trunk_net -buffer_cell $trunk_buffer \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clk_trunk_$index -net_name clk_trunk_$index]
+        -buffer_name clk_trunk_buffer_$index -net_name clk_trunk_$index]
     set trunk_net [[[$block findInst [get_name $buffer]] findITerm X] getNet]
     incr index
 }
 set trunk_net [$trunk_net getName]
 detailed_placement
 foreach inst [$block getInsts] {
-    if {[string match clk_trunk_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+    if {[string match clk_trunk_buffer_* [$inst getName]]} { $inst setPlacementStatus FIRM }
 }
-set_dont_touch [get_cells clk_trunk_*]
+set_dont_touch [get_cells clk_trunk_buffer_*]
 puts [format "clock trunk: %d buffers, corridor at y %.1f um, spine at x %.1f um up to y %.1f um" \
     $index [expr {$corridor_y / double($dbu)}] [expr {$spine_x / double($dbu)}] [expr {$spine_top / double($dbu)}]]

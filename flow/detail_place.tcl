@@ -4,7 +4,7 @@ source flow/open_stage.tcl
 # Port buffers. Inputs held by case analysis are left out by buffer_ports, so they get theirs by hand.
 buffer_ports -buffer_cell $port_buffer
 foreach port $held_inputs {
-    insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_in -net_name ${port}_in
+    insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_buffer -net_name ${port}_in
 }
 
 estimate_parasitics -placement

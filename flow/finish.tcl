@@ -29,10 +29,16 @@ foreach net [$block getNets] {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     if {[$net getWire] eq "NULL"} { incr unrouted }
 }
+# An instance named as a net stops netlist readers
+set instance_names {}
+foreach inst [$block getInsts] { dict set instance_names [$inst getName] 1 }
+set clashes 0
+foreach net [$block getNets] { if {[dict exists $instance_names [$net getName]]} { incr clashes } }
 set antenna_nets [check_antennas -report_file $reports/final_antenna.rpt]
 set checks [open $reports/final_checks.rpt w]
 puts $checks "unrouted nets $unrouted"
 puts $checks "antenna nets $antenna_nets"
+puts $checks "name clashes $clashes"
 close $checks
 check_setup -verbose -unconstrained_endpoints > $reports/final_unconstrained.rpt
 

@@ -6,6 +6,9 @@ set reports $::env(REPORTS)
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# Clock trunks kept to their layers by the routers too, not only by the global routes
+set trunk_nets [clock_trunk_nets {clk pix_clk}]
+if {[info exists ::env(TRUNK_LAYERS_HOOK)]} { source $::env(TRUNK_LAYERS_HOOK) }
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -18,6 +21,8 @@ repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 buffer_bare_ports $port_buffer {clk pix_clk}
 detailed_placement
 check_placement -verbose
+set trunk_nets [clock_trunk_nets {clk pix_clk}]
+if {[info exists ::env(TRUNK_LAYERS_HOOK)]} { source $::env(TRUNK_LAYERS_HOOK) }
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing

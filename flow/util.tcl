@@ -26,9 +26,39 @@ proc buffer_bare_ports {buffer_cell clock_ports} {
         }
         if {![llength $cells]} continue
         if {[llength $cells] == 1 && [regexp {^sg13g2_(buf|dlygate)} [lindex $cells 0]]} continue
+        set name [string map {[ _ ] {}} [$bterm getName]]
         insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
-            -buffer_name port_[$bterm getName] -net_name port_[$bterm getName]
+            -buffer_name port_buffer_$name -net_name port_net_$name
         incr added
     }
     puts "port buffers added: $added"
+}
+
+# Clock nets above the leaves: from the clock ports through buffers, inverters and clock gates,
+# every net that drives no register or macro clock pin
+proc clock_trunk_nets {clock_ports} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach port $clock_ports { lappend queue [[$block findBTerm $port] getNet] }
+    set trunks {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                set out [[$inst findITerm [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]] getNet]
+            } elseif {[string match sg13g2_slgcp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set out [[$inst findITerm GCLK] getNet]
+            } else {
+                set leaf 1
+                continue
+            }
+            if {$out ne "NULL"} { lappend queue $out }
+        }
+        if {!$leaf} { lappend trunks [$net getName] }
+    }
+    return $trunks
 }

@@ -47,7 +47,8 @@ for kind, side in (("setup", "max"), ("hold", "min")):
         failures.append(f"{kind} slack {slack:.3f} ns, and {item} is not pending")
 
 checks = read("final_checks.rpt")
-for name, item in (("unrouted nets", "rybnikon_trk:routing:opens"), ("antenna nets", "rybnikon_trk:antenna:*")):
+for name, item in (("unrouted nets", "rybnikon_trk:routing:opens"), ("antenna nets", "rybnikon_trk:antenna:*"),
+                   ("name clashes", "rybnikon_trk:structure:*")):
     count = int(figure(checks, rf"(?m)^{name} (\d+)$", name))
     if count == 0:
         results.append(f"{name} 0")
