@@ -621,8 +621,12 @@ def build_statuses():
     far = [(8, far_u, (far_u[0] + motion[0], far_u[1] + 400))]
     drift_u = (200 * 64, 24 * 64)
     drift = [(9, drift_u, (drift_u[0] + motion[0], drift_u[1] - 100))]
+    # Eight more on the same row become eligible together and fill every context, so a pass
+    # that fails while iterating ends in each of them.
+    drift_group = [(30 + j, (x, drift_u[1]), (x + motion[0], drift_u[1] - 100))
+                   for j, x in enumerate(spread(3000, 30000, 8))]
 
-    first = ok + low_texture + border + far + drift + missing
+    first = ok + low_texture + border + far + drift + drift_group + missing
     run.full = needed_lines([(u, v) for _, u, v in first + rejected])
 
     start = (0, 0, 0)
@@ -646,6 +650,10 @@ def build_statuses():
         require(run, drifted and fields(drifted[0])["status"] == model.OUT_OF_BAND
                 and fields(drifted[0])["iterations"] > 0,
                 "track 9 must leave the range while iterating")
+        group = [fields(item) for item in tracked(expectations) if item["job"]["id"] >= 30]
+        require(run, len(group) == 8 and all(result["status"] == model.OUT_OF_BAND
+                                             and result["iterations"] > 0 for result in group),
+                "tracks 30 to 37 must leave the range while iterating")
         require(run, any(fields(item)["status"] == model.FB_REJECT for item in expectations),
                 "no FB_REJECT")
         converged(run, [item for item in tracked(expectations) if item["job"]["id"] < 6])
