@@ -239,5 +239,26 @@ def main():
     return 1 if failed else 0
 
 
+def test_model():
+    assert main() == 0
+
+
+def test_short_lines():
+    import gen_cases
+    run = gen_cases.Run("timeline", trk_image.scene_parameters(1, 2), frames=2)
+    run.set_long_ranges([(0, 63), (502, 540)])
+    assert run.clock(0, 100) == 64 * gen_cases.LONG_LINE + 36 * gen_cases.SHORT_LINE
+    assert run.clock(1, 0) == 64 * gen_cases.LONG_LINE + 438 * gen_cases.SHORT_LINE
+    for time in ((0, 10, 17), (0, 300, 3), (1, 20, 600), (1, 400, 0)):
+        assert run.when(run.clock(*time)) == time
+    assert run.is_long(502) and not run.is_long(501)
+
+
+def test_generated_cases():
+    import gen_cases
+    for builder in gen_cases.BUILDERS:
+        gen_cases.generate(builder, compare=True)
+
+
 if __name__ == "__main__":
     sys.exit(main())
