@@ -64,7 +64,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 60,
+    "seconds": 45,
     "plusargs": [
       "+test=dense",
       "+test=converge",

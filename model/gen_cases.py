@@ -638,7 +638,7 @@ def build_statuses():
     run.request(start, word(model.TRACK, 9000, 1200, 20, 0))
     run.request(start, word(model.RESERVED, 7777, 1111, 21, 0))
     run.request(start, word(model.TRACK, 8000, 1100, 22, 10))
-    run.request(start, model.configuration_word(rejection=0))
+    run.request(start, model.configuration_word(limit=15, rejection=0))
     request_tracks(run, start, rejected)
 
     def check(expectations, traces):
