@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import ctypes
 import os
 import re
 import sys
@@ -167,6 +168,7 @@ def scan_def(path):
 def read_layer_map(path):
     """Drawing, pin and cut layers by name, from the kit's LEF/DEF layer map."""
     drawing, pins, cuts = {}, {}, {}
+    pins_drawn = set()
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -175,11 +177,13 @@ def read_layer_map(path):
             name, purposes, layer, datatype = words[0], words[1].split(","), int(words[2]), int(words[3])
             if "NET" in purposes:
                 drawing[name] = (layer, datatype)
+                if "PIN" in purposes:
+                    pins_drawn.add(name)
             elif set(purposes) == {"PIN", "LEFPIN"}:
                 pins[name] = (layer, datatype)
             elif "VIA" in purposes:
                 cuts[name] = (layer, datatype)
-    return drawing, pins, cuts
+    return drawing, pins, cuts, pins_drawn
 
 
 # Layout helpers
@@ -237,20 +241,22 @@ def master_instances(layout, top, fill_cell):
 
 
 def read_capturing_warnings(layout, path, options, log_path):
-    """Reads a layout and returns the reader's warnings, which KLayout prints on stderr."""
-    sys.stderr.flush()
-    saved = os.dup(2)
-    with open(log_path, "w") as capture:
-        os.dup2(capture.fileno(), 2)
+    """Reads a layout and returns the reader's warnings, which KLayout prints on the process's stdout."""
+    libc = ctypes.CDLL(None)
+    sys.stdout.flush()
+    libc.fflush(None)
+    saved = os.dup(1)
+    with open(log_path, "w") as log:
+        os.dup2(log.fileno(), 1)
         try:
             layout.read(path, options)
         finally:
-            sys.stderr.flush()
-            os.dup2(saved, 2)
+            libc.fflush(None)
+            os.dup2(saved, 1)
             os.close(saved)
-    with open(log_path) as capture:
-        text = capture.read()
-    sys.stderr.write(text)
+    with open(log_path) as log:
+        text = log.read()
+    sys.stdout.write(text)
     return [line.strip() for line in text.splitlines() if "warning" in line.lower() or "error" in line.lower()]
 
 
@@ -353,7 +359,7 @@ def merge(def_path, gds_path, png_path, map_path):
     if not failures.check(top is not None, "no top cell %s after reading the DEF" % design):
         return failures
 
-    drawing, pins, cuts = read_layer_map(map_path)
+    drawing, pins, cuts, pins_drawn = read_layer_map(map_path)
     copied = copy_pins_to_drawing(layout, top, drawing, pins)
     print("pin shapes copied to their drawing layer: %d" % copied)
 
@@ -419,9 +425,13 @@ def merge(def_path, gds_path, png_path, map_path):
         if name in pins:
             failures.check(after_pins[name] == before_pins[name], "%s pins: %d written, %d read"
                            % (name, after_pins[name], before_pins[name]))
-    expected = scan["shapes"] + scan["pin_shapes"] + copied
+    # The map decides whether the reader draws the DEF's pins on the metal layers too
+    pins_written = sum(after_pins.values())
+    failures.check(pins_written == scan["pin_shapes"], "the GDS has %d top-level pin shapes, the DEF %d"
+                   % (pins_written, scan["pin_shapes"]))
+    expected = scan["shapes"] + copied + (scan["pin_shapes"] if pins_drawn >= set(pins) else 0)
     drawn = sum(after.values())
-    print("top-level wire and pin shapes: %d in the GDS, %d from the DEF" % (drawn, expected))
+    print("top-level wire and pin shapes on the metal layers: %d in the GDS, %d from the DEF" % (drawn, expected))
     failures.check(drawn >= expected, "the GDS has %d top-level wire and pin shapes, the DEF %d" % (drawn, expected))
 
     uncovered = copy_pins_to_drawing(result, top, drawing, pins)
