@@ -172,8 +172,11 @@ set period 9.259
 create_clock -name clk -period $period [get_ports clk]
 set stream_outputs [get_ports {req_ready res_valid res_data[*]}]
 set_output_delay 0 -clock clk $stream_outputs
+# Propagated, as at the chip top. With an ideal clock OpenSTA takes the model's clock tree
+# latency off its arcs, and the routed views then read under half a nanosecond.
+set_propagated_clock [all_clocks]
 
-# With ideal clocks and no output delay, late arrival is the period less the setup slack and
+# With no output delay, late arrival is the period less the setup slack and
 # early arrival is the hold slack. Each search frees the paths of the one before, so the slack
 # is read at once.
 proc path_slack {corner side port} {
