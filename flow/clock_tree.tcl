@@ -60,7 +60,7 @@ proc driver_distance {net x y} {
     return 1e12
 }
 
-# SRAM clock pins join the tree a few levels above the nearest register leaf, because a read
+# SRAM clock pins join the tree two levels above the nearest register leaf, because a read
 # takes 7.7 ns of the 9.26 ns period at the slow corner and the capturing registers need the
 # SRAM's edge earlier than their own. Nets with a free place under the fanout limit qualify.
 set dbu [$block getDbUnitsPerMicron]
@@ -85,17 +85,21 @@ foreach {inst root_name} $macro_clocks {
             set leaf_distance $distance
         }
     }
+    # The level asked for first, then one nearer the leaves
     set best ""
-    set best_distance 0
-    foreach {net depth} $tree {
-        if {$depth > $leaf_depth - $macro_clock_lead || $depth == 0} continue
-        if {[llength [$net getITerms]] > $clock_cluster_size} continue
-        set distance [driver_distance $net $px $py]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_depth $depth
-            set best_distance $distance
+    foreach level [list [expr {$leaf_depth - $macro_clock_lead}] [expr {$leaf_depth - $macro_clock_lead + 1}]] {
+        set best_distance 0
+        foreach {net depth} $tree {
+            if {$depth != $level} continue
+            if {[llength [$net getITerms]] > $clock_cluster_size} continue
+            set distance [driver_distance $net $px $py]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_depth $depth
+                set best_distance $distance
+            }
         }
+        if {$best ne ""} break
     }
     if {$best eq ""} { error "no net of the $root_name tree has room for [$inst getName]" }
 
@@ -132,6 +136,7 @@ report_worst_slack -min -digits 3 >> $reports/cts_before_repair.rpt
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 buffer_bare_ports $port_buffer {clk pix_clk}
+hold_port_buffers {clk pix_clk}
 detailed_placement
 check_placement -verbose
 

@@ -6,12 +6,14 @@ buffer_ports -buffer_cell $port_buffer
 foreach port $held_inputs {
     insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_buffer -net_name ${port}_in
 }
+hold_port_buffers {clk pix_clk}
 
 estimate_parasitics -placement
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 detailed_placement
 repair_timing -setup
 buffer_bare_ports $port_buffer {clk pix_clk}
+hold_port_buffers {clk pix_clk}
 detailed_placement
 check_placement -verbose
 

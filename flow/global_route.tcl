@@ -19,6 +19,7 @@ report_worst_slack -min -digits 3 >> $reports/grt_before_repair.rpt
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 buffer_bare_ports $port_buffer {clk pix_clk}
+hold_port_buffers {clk pix_clk}
 detailed_placement
 check_placement -verbose
 set trunk_nets [clock_trunk_nets {clk pix_clk}]

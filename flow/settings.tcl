@@ -29,8 +29,8 @@ set shift_sdc constraints/rybnikon_trk_shift.sdc
 
 # Floorplan
 set target_utilization 0.60
-# Core width, written here at RTL freeze; until then it is sized from each netlist
-set frozen_core_width {}
+# Core width, frozen at RTL freeze (RTL of commit 67ec3a6): die 3977.28 x 2203.74 um
+set frozen_core_width 3957.12
 set core_margin 10.0
 set south_corridor 50.0
 set pair_channel 150.0
@@ -92,8 +92,8 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.40
-# SRAM clock pins join this many levels above the nearest register leaf
-set macro_clock_lead 3
+# SRAM clock pins join this many levels above the nearest register leaf, or one less
+set macro_clock_lead 2
 set hold_margin 0.08
 set macro_clock_buffer sg13g2_buf_8
 

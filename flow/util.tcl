@@ -62,3 +62,26 @@ proc clock_trunk_nets {clock_ports} {
     }
     return $trunks
 }
+
+# Port buffers keep their size and place, since later repairs would shrink them to the smallest
+# buffer that meets their own estimate of the net
+proc hold_port_buffers {clock_ports} {
+    set block [ord::get_db_block]
+    set held {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {[$bterm getName] in $clock_ports} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set wanted [expr {[$bterm getIoType] eq "INPUT" ? "INPUT" : "OUTPUT"}]
+        set cells [lmap iterm [$net getITerms] {
+            if {[$iterm getIoType] ne $wanted} continue
+            $iterm getInst
+        }]
+        if {[llength $cells] != 1} continue
+        set inst [lindex $cells 0]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { lappend held [$inst getName] }
+    }
+    if {[llength $held]} { set_dont_touch [get_cells $held] }
+    puts "port buffers held: [llength $held]"
+}
