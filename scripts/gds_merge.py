@@ -67,15 +67,19 @@ def def_statements(path, sections):
 
 
 def def_header(path):
+    """The design's name and its die in microns."""
     design = None
     die = None
+    units = 1000
     with open(path) as handle:
         for line in handle:
             words = line.split()
             if words[:1] == ["DESIGN"]:
                 design = words[1]
+            elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(words[3])
             elif words[:1] == ["DIEAREA"]:
-                numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                numbers = [int(word) / units for word in words if re.fullmatch(r"-?\d+", word)]
                 die = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
             elif words[:1] == ["COMPONENTS"]:
                 break
@@ -438,7 +442,7 @@ def merge(def_path, gds_path, png_path, map_path):
     failures.check(uncovered == 0, "%d pin shapes of the GDS lie off their drawing layer" % uncovered)
 
     box = top.bbox()
-    die_box = db.Box(*die)
+    die_box = db.DBox(*die).to_itype(result.dbu)
     failures.check(die_box.contains(box.p1) and die_box.contains(box.p2),
                    "layout %s reaches outside the die %s" % (box, die_box))
 
