@@ -224,7 +224,13 @@ The view check passed 33 of 33. Clock-to-output from ``clk``, late and early:
 Each corner's session took about 40 s and 1.9 GB, and the abstract and netlists 11 s. The view
 fault script passed 4 of 4 on these views. The merge fault script passed 6 of 6 on the stock
 flow's small ``gcd`` example routed for IHP, whose DEF has metal fill, and there the merged GDS
-also matched the stock flow's own merge by XOR on all 35 layers.
+also matched the stock flow's own merge by XOR on all 35 layers. On the routed block each faulty
+copy failed as expected, and the map with pins apart passed with 200 pin shapes copied.
+
+The kit's DRC deck (main rules, no density) was run on one 60 x 60 um window of logic, clipped
+from the GDS at (1900, 1000) um. It gave 261 markers, and every one lies within 2 um of the
+window's edge, where the clip cuts shapes. None lies inside. This says nothing about the rest of
+the block, whose DRC and LVS belong to the sign-off run.
 
 Open points
 -----------
@@ -237,4 +243,4 @@ Open points
 - The timing model leaves out path exceptions with ``-to`` or ``-through``, so the bounded
   clock crossings and reset paths are modelled tighter than the SDC makes them.
 - The three SPEF files have the same RC values, since the kit flow's rules give one model.
-- We did not run the kit's DRC or LVS on the GDS. Those belong to the sign-off run.
+- Apart from the one window above, we did not run the kit's DRC, and we ran no LVS.
