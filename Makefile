@@ -7,8 +7,10 @@ SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/rybnikon_trk.v
 LAYOUT_DIR := $(BUILD)/layout
 REPORTS := $(BUILD)/reports
-FINAL := $(LAYOUT_DIR)/8_final
+ROUTED := $(LAYOUT_DIR)/8_final
+FINAL := $(LAYOUT_DIR)/9_eco
 STAGE := python3 scripts/stage.py
+PYTHON_EXE ?= python3
 SIGNOFF_CONFIG := signoff/rybnikon_trk.toml
 FUNC_SDC := constraints/rybnikon_trk_func.sdc
 
@@ -20,7 +22,7 @@ FLOW_CORNERS := $(FLOW_BASE) flow/open_corners.tcl $(LAYOUT_TOOL_INPUTS)
 FLOORPLAN_INPUTS := $(FLOW_BASE) flow/floorplan.tcl flow/macros.tcl flow/tracks.tcl flow/pins.tcl \
     flow/scan_swap.tcl flow/power.tcl
 
-.PHONY: all synth floorplan place cts route check-route equivalence-routed check-floorplan early equivalence signoff-front signoff picture versions test clean
+.PHONY: all synth floorplan place cts route check-route equivalence-routed gds handoff scan-check xreset xreset-routed clock-check rule-check signoff-run check-floorplan early equivalence signoff-front signoff picture versions test clean
 
 all: place
 
@@ -69,10 +71,17 @@ route: cts
 	    env IN_DB=$(LAYOUT_DIR)/6_grt.odb OUT_DB=$(LAYOUT_DIR)/7_routed.odb \
 	    REPORTS=$(REPORTS) $(LAYOUT_RUN) flow/detailed_route.tcl
 	$(STAGE) finish --in $(LAYOUT_DIR)/7_routed.odb $(FLOW_CORNERS) flow/finish.tcl \
-	    --out $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef --log $(LAYOUT_DIR)/8_final.log -- \
-	    env IN_DB=$(LAYOUT_DIR)/7_routed.odb OUT_STEM=$(FINAL) \
+	    --out $(ROUTED).odb $(ROUTED).def $(ROUTED).v $(ROUTED).spef --log $(LAYOUT_DIR)/8_final.log -- \
+	    env IN_DB=$(LAYOUT_DIR)/7_routed.odb OUT_STEM=$(ROUTED) \
 	    REPORTS=$(REPORTS) $(LAYOUT_RUN) flow/finish.tcl
 	@cat $(REPORTS)/final_wns.rpt
+	DEF=$(ROUTED).def openroad -exit -no_init scripts/check_rules.tcl > $(REPORTS)/rule_check_routed.log 2>&1; \
+	    test $$? -le 1 && grep -q '^PASS padding' $(REPORTS)/rule_check_routed.log
+	$(STAGE) eco --in $(ROUTED).odb $(REPORTS)/rule_check_routed.log $(FLOW_CORNERS) flow/eco_trunk.tcl \
+	    --out $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef --log $(LAYOUT_DIR)/9_eco.log -- \
+	    env IN_DB=$(ROUTED).odb OUT_STEM=$(FINAL) RULE_LOG=$(REPORTS)/rule_check_routed.log \
+	    REPORTS=$(REPORTS) $(LAYOUT_RUN) flow/eco_trunk.tcl
+	@cat $(REPORTS)/eco_wns.rpt
 
 check-floorplan:
 	DEF=$(LAYOUT_DIR)/4_placed.def openroad -exit -no_init scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan.log 2>&1; \
@@ -85,9 +94,57 @@ early:
 signoff-front:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 12 --out $(BUILD)/signoff_front
 
-# The whole sign-off; it needs the routed layout and GDS, which this flow does not build yet
+# GDS of the final layout, and its picture
+gds: route
+	$(STAGE) gds --in $(FINAL).def scripts/gds_merge.py --out $(LAYOUT_DIR)/rybnikon_trk.gds $(REPORTS)/layout.png \
+	    --log $(LAYOUT_DIR)/gds.log -- $(PYTHON_EXE) scripts/gds_merge.py $(FINAL).def $(LAYOUT_DIR)/rybnikon_trk.gds \
+	    --png $(REPORTS)/layout.png
+	@tail -1 $(LAYOUT_DIR)/gds.log
+
+# Hand-off views: abstract, netlists, SDC, and SPEF and Liberty for each corner in a session of its own
+HANDOFF_DIR := $(BUILD)/handoff
+handoff: route
+	@mkdir -p $(HANDOFF_DIR)
+	env IN_DEF=$(FINAL).def OUT_DIR=$(HANDOFF_DIR) $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/views.log 2>&1
+	for corner in slow typ fast; do \
+	    env IN_DEF=$(FINAL).def OUT_DIR=$(HANDOFF_DIR) CORNER=$$corner $(LAYOUT_RUN) flow/handoff_corner.tcl \
+	        > $(HANDOFF_DIR)/$$corner.log 2>&1 || exit 1; \
+	done
+	VIEWS=$(HANDOFF_DIR) DEF=$(FINAL).def sta -exit -no_init tests/handoff/check_views.tcl > $(HANDOFF_DIR)/check.log 2>&1; \
+	    status=$$?; tail -1 $(HANDOFF_DIR)/check.log; exit $$status
+
+# The project's own checks of the final layout, beside the sign-off command
+scan-check: route
+	python3 scripts/scan_shift.py $(FINAL).v --work $(CURDIR)/$(BUILD)/scan -- $(CURDIR)/$(SCAN_SIM)
+
+xreset:
+	XRESET_BUILD=$(BUILD)/xreset $(XRESET_RUN) rtl
+	XRESET_BUILD=$(BUILD)/xreset $(XRESET_RUN) netlist $(NETLIST)
+
+xreset-routed: route
+	XRESET_BUILD=$(BUILD)/xreset_routed $(XRESET_RUN) netlist $(FINAL).v
+
+clock-check: route
+	DEF=$(FINAL).def SPEF=$(FINAL).spef openroad -exit -no_init scripts/check_clock.tcl > $(REPORTS)/clock_check.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|check_clock)' $(REPORTS)/clock_check.log; exit $$status
+
+rule-check: route
+	DEF=$(FINAL).def openroad -exit -no_init scripts/check_rules.tcl > $(REPORTS)/rule_check.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|check_rules)' $(REPORTS)/rule_check.log; exit $$status
+
+# The whole sign-off from a clean checkout: layout to GDS, the sign-off command, then the own checks.
+# Each step runs even after one fails, and the count of both ends it.
+SIGNOFF_STEPS := gds handoff signoff-run equivalence-routed scan-check xreset xreset-routed clock-check rule-check check-route
+signoff-run: gds
+	signoff run $(SIGNOFF_CONFIG) -j 3
+
 signoff:
-	signoff run $(SIGNOFF_CONFIG) -j 8
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 equivalence: synth
 	$(STAGE) equivalence --in $(NETLIST) $(RTL) $(EQ_TOOL_INPUTS) --out $(EQ_DIR)/report.json \

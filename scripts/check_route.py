@@ -35,7 +35,7 @@ def figure(text, pattern, name):
 failures = []
 results = []
 
-slacks = read("final_wns.rpt")
+slacks = read("eco_wns.rpt")
 for kind, side in (("setup", "max"), ("hold", "min")):
     slack = float(figure(slacks, rf"worst slack {side} (-?[0-9.]+)", f"{kind} slack"))
     item = f"rybnikon_trk:slack:{kind}/func/*"
@@ -57,7 +57,7 @@ for name, item in (("unrouted nets", "rybnikon_trk:routing:opens"), ("antenna ne
     else:
         failures.append(f"{name} {count}, and {item} is not pending")
 
-markers = len(re.findall(r"(?m)^\s*violation type", read("final_drc.rpt")))
+markers = sum(len(re.findall(r"(?m)^\s*violation type", read(name))) for name in ("final_drc.rpt", "eco_drc.rpt"))
 if markers == 0:
     results.append("router DRC markers 0")
 elif listed("rybnikon_trk:routing:rules/*"):

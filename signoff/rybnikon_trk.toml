@@ -4,7 +4,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/rybnikon_trk.v"
-def = "build/layout/8_final.def"
+def = "build/layout/9_eco.def"
 gds = "build/layout/rybnikon_trk.gds"
 
 # Functional mode first, then scan shift
