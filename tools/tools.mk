@@ -22,3 +22,7 @@ EQ_RUN = tools/eqcheck.sh $(EQ_DIR) $(NETLIST) $(SYNTH_DIR)/stages $(P) $(RTL)
 EQ_ROUTED_DIR = $(BUILD)/eqcheck_routed
 EQ_ROUTED_TOOL_INPUTS := tools/eqcheck_routed.sh
 EQ_ROUTED_RUN = tools/eqcheck_routed.sh $(EQ_ROUTED_DIR) $(FINAL).v $(SYNTH_DIR)/stages $(P) $(RTL)
+
+# Four-state simulation of the reset from X, and the scan shift simulation
+XRESET_RUN := tools/xreset.sh
+SCAN_SIM := tools/scan_sim.sh
