@@ -92,7 +92,7 @@ early:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(LAYOUT_DIR)/4_placed.def
 
 signoff-front:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 12 --out $(BUILD)/signoff_front
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 12 --out $(BUILD)/signoff_front
 
 # GDS of the final layout, and its picture
 gds: route

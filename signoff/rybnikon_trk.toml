@@ -44,7 +44,7 @@ input_pct = [0, 20]
 output_pct = [0, 20]
 
 # Static drop with the chip's TopMetal2 grid feeding every other TopMetal1 strap at 200 um in y,
-# from scripts/power_sources.tcl on the last placed outline; written again once the outline is frozen
+# from scripts/power_sources.tcl on the frozen outline (die 3977.28 x 2203.74 um)
 [power]
 mode = "func"
 sources.VDD = [
