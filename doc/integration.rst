@@ -8,8 +8,9 @@ interface document, and the floorplan and clocking in the Rybnikon-TRK plan.
 Views
 -----
 
-The block is handed over with the views below, built from a clean checkout once the layout is
-routed. The flow now reaches detailed placement, so none of them is built yet.
+The block is handed over with the views below, built from a clean checkout by ``make gds`` and
+``make handoff`` from the final layout. How each is made and checked is in the Rybnikon-TRK
+hand-off views note.
 
 .. list-table::
    :header-rows: 1
@@ -26,9 +27,11 @@ routed. The flow now reaches detailed placement, so none of them is built yet.
    * - netlist
      - ``rybnikon_trk.v``
    * - parasitics
-     - ``rybnikon_trk_slow.spef``, ``rybnikon_trk_fast.spef``
+     - ``rybnikon_trk_slow.spef``, ``rybnikon_trk_typ.spef``, ``rybnikon_trk_fast.spef``, from the
+       kit flow's one set of extraction rules
    * - constraints
-     - ``rybnikon_trk_func.sdc``, ``rybnikon_trk_shift.sdc``
+     - ``rybnikon_trk_func.sdc`` (functional mode, written from the layout); the shift mode's SDC is
+       ``constraints/rybnikon_trk_shift.sdc``
 
 Placement in the chip
 ---------------------
@@ -55,6 +58,12 @@ Feed-throughs
 One Metal4 track in four is kept free across the block for the chip's feed-throughs, except over
 the SRAMs, whose own obstructions cover Metal4. Those tracks run vertically through the centre
 column and the logic bands. TopMetal2 is free everywhere.
+
+Note that the abstract does not show these tracks yet. The flow's blockages over them are written
+into the abstract as obstructions, so its Metal4 is one obstruction over the whole block. Until
+the abstract is written without them, the chip's router sees no free Metal4 track, and the
+feed-throughs must be taken from the layout's routed Metal4 shapes, which the rule check holds off
+every reserved track.
 
 Conditions of use
 -----------------

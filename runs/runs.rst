@@ -74,7 +74,65 @@ corners.
      - +0.215 / 0.000
      - this table: make test 5 passed, 0 failed in 27 min; bench 12 of 12, dense_tracks 64; mutants 14 of 30 (open); early sdc, constrained, exceptions pass; equivalence proved
 
-No run has reached the clock tree, global routing or detailed routing inside the flow, so hold,
-routing overflow and router DRC counts are not yet measured. The clock tree trial above was made
-outside the flow. Function runs are recorded apart: `First mutant run <mutants_first.rst>`_, on
-commit 67ec3a6, with every bench run passing and 14 of 30 mutants caught.
+Routed runs
+-----------
+
+From the clock tree on, timing is the flow's own on extracted wires at both corners (setup at
+the slow one, hold at the fast one), with the kit flow's nominal extraction rules. Overflow is
+global routing's count of tracks over the adjusted capacity after its repair; DRC is the detailed
+router's count. Area is the flow's design area, macros included and fill left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 9 13 9 14 8 11 18
+
+   * - run
+     - commit
+     - setup WNS / TNS (ns)
+     - hold WNS (ns)
+     - overflow (tracks, edges)
+     - router DRC
+     - area (um2)
+     - record
+   * - first route, tree builder alone
+     - 0f3626b
+     - +0.200 / 0 (global route -0.370)
+     - +0.093
+     - 5,459 on 2,279 (0.65/0.50 adjustments); 2,194 on 942 after
+     - 0
+     - not kept
+     - `First routes <first_route.rst>`_
+   * - trunk every 400 um, ``-clk_nets``
+     - scratch
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - `First routes <first_route.rst>`_ (gated trees 2.18 ns apart)
+   * - trunk every 1,000 um, trunk layers held
+     - 9977cb3
+     - +0.200 / 0
+     - +0.085
+     - not kept (2,036 on 933 in the run before, no edge short)
+     - 0
+     - 6,200,012
+     - `Whole sign-off <signoff_whole.rst>`_
+   * - SRAM clocks two levels up, port buffers held, outline frozen
+     - 3ccc136
+     - +0.158 / 0
+     - +0.089
+     - 2,041 on 935, no edge short
+     - 0
+     - 6,201,682
+     - `First routes <first_route.rst>`_
+   * - trunk ECO
+     - 40e8284
+     - +0.159 / 0
+     - +0.089
+     - as 3ccc136 (2 nets routed again)
+     - 0
+     - 6,201,682
+     - `First routes <first_route.rst>`_
+
+Area and cell counts of the routed layouts are in the whole sign-off record.

@@ -1,0 +1,139 @@
+Whole sign-off on the routed design
+===================================
+
+The whole sign-off (``signoff run signoff/rybnikon_trk.toml -j 3 --record``, every group, modes
+``func`` and ``shift``) ran on commit 9977cb3 in a clean clone, with the synthesized netlist, the
+routed DEF and the GDS of that commit's flow. It took about two hours on three jobs, beside other
+work on the machine. The verdict is not a pass: three checks missed, and they stand in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - check
+     - result
+     - note
+   * - lock, design, size
+     - pass
+     -
+   * - bench
+     - pass, 16 of 16
+     - twelve runs in 43 s; ``dense_tracks`` 64
+   * - coverage
+     - pass
+     - 99.02 % of lines, 96.66 % of branches (the bench's own coverage run); 28 points in
+       constant code not counted
+   * - gatesim
+     - pass, 24 of 24
+     - every run on the synthesized and the final netlist from random starts and all ones
+   * - mutants
+     - **fail**
+     - 20 of 30 over all modules (bar 26), 17 of 20 in control logic (bar 14)
+   * - structure
+     - pass
+     - 9 constant outputs and 6 unread inputs listed, as the interface defines them
+   * - equiv
+     - pass
+     - final netlist against the synthesized one, scan held off
+   * - rtl
+     - **error**
+     - Yosys killed by the kernel for memory at 38 GB while reading the RTL to gates
+   * - crossings
+     - pass
+     - Gray pointers, FIFO words and both resets; the shift mode only shifts chains
+   * - placement, macros, grid
+     - pass
+     -
+   * - routing, antenna
+     - pass
+     - the router's checker skips some LEF58 enclosure rules
+   * - power, ir
+     - pass
+     - workload: the dense run; drop fed at 220 points a rail
+   * - drc, lvs
+     - pass
+     - the kit's main rules; the extra rules and density left out; SRAMs are black boxes
+   * - corners, parasitics
+     - pass
+     - the kit flow's rules are nominal only, so maximum and minimum RC are 1.12 and 0.88 times
+   * - slack
+     - pass, 39 of 39
+     - setup, hold, recovery, removal, gating and pulse width, both modes, every corner
+   * - clocks, sdc, constrained, exceptions
+     - pass
+     -
+   * - electrical
+     - **fail**
+     - one pin at the slow corner in both modes::
+
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst input40037/X 314.7 fF (at most 300)
+
+The run before it, on commit 0f3626b's database with only the logic, timing and layout groups,
+and the first attempt at this run, are in `First routes <first_route.rst>`_.
+
+Misses
+------
+
+**electrical.** ``input40037`` is the port buffer of ``scan_in[10]``, which a repair had shrunk to
+``sg13g2_buf_1`` while it drives the long net to the first flop of chain 10. The flow's own
+extraction read it under the 15 % margin that the repairs keep, and sign-off's slow corner takes
+1.12 times that capacitance. From commit 3ccc136 on, port buffers are held at ``sg13g2_buf_4``
+once placed, so repairs buffer the net instead. The final layout has not been judged by a sign-off
+run since.
+
+**rtl.** The check reads the RTL to a gate-level model in one Yosys process, which grew past
+38 GB (``Out of memory: Killed process ... (yosys.bin) ... anon-rss:38337272kB``). Alone, the same
+read without the final JSON write peaked at 17 GB. The design has 192,356 cells, over the 150,000
+that the command fits at 130 nm on this machine. Our own equivalence job (``make
+equivalence-routed``) proves the routed netlist equal to the RTL with scan held off, in about a
+minute and a half, so the function is covered, but the sign-off's own check stays open.
+
+**mutants.** The bench now catches 20 of 30. Of the ten survivors, five are believed to change
+nothing at the ports, and we do not count them as caught:
+
+- 0: the compare differs only for row index 3, which template rows 0 to 10 never give;
+- 9: the band state's ``frame`` is read only through ``holds_frame``, which is reset and loads it;
+- 17: slot 1 of the level-1 queue holds only even pixels, and that bit of an even x feeds nothing;
+- 22: an inverted clock gate captures half a cycle early, and the slot row is never read in the
+  cycle it is written;
+- 25: the extra line-buffer reads return data that the pyramid never samples.
+
+Survivor 8 changes only timing (about 1 % on the dense and converge figures), which no check can
+see. Survivors 1 (scale overflow with a small negative value), 12 (one edge sample of template
+slot 4), 16 (a single-quotient row slot) and 30 (replay held by a full pair queue), and control
+survivors 94, 104 and 108, need tests that reach those states.
+
+Own scripts
+-----------
+
+On the final layout of commit 40e8284 (the same database, two trunk nets routed again by the
+ECO), ``make scan-check`` passed all 16 chains, ``make xreset-routed`` passed from X, ``make
+equivalence-routed`` proved the netlist equal to the RTL, and ``make rule-check`` found padding 0,
+reserved tracks 0 and one trunk piece of 2.02 um on Metal3. ``make clock-check`` passed at every
+corner, over registers and SRAM clock pins together, with the flow's one SPEF (nominal rules) read
+at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` insertion (ns)
+     - ``clk`` skew (ns)
+     - ``pix_clk`` insertion (ns)
+     - ``pix_clk`` skew (ns)
+   * - slow
+     - 2.814
+     - 0.544
+     - 1.085
+     - 0.020
+   * - typical
+     - 1.871
+     - 0.347
+     - 0.707
+     - 0.021
+   * - fast
+     - 1.357
+     - 0.263
+     - 0.491
+     - 0.031
