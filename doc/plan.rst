@@ -665,11 +665,17 @@ Clocks, resets and test
 -----------------------
 
 ``clk`` enters at the southwest corner. A buffered trunk on Metal4 and Metal5 runs east along a
-corridor of 50 um kept free of macros at the south edge, up a spine in the centre column, and out
-along the pair channels and the middle band on Metal5, where the tree builder makes the leaves. The
-SRAM clock pins hang on the register tree. Insertion delay is at most 3.0 ns and core skew at most
-0.6 ns, both measured by ``scripts/clock_report.tcl`` on the routed database. ``pix_clk`` has a
-small tree in the west region.
+corridor of 50 um kept free of macros at the south edge and up a spine in the centre column to the
+middle of the core, one ``sg13g2_buf_16`` every 1,000 um (five in all). The tree builder grows the
+rest of the tree from the top of the spine, with the branches behind the 80 clock gates balanced
+against the others, and every net above the leaves is held to Metal4 and Metal5. Its branches
+follow the sinks rather than the pair channels, so the plan's Metal5 branches along the channels
+are not drawn as such. The SRAM clock pins hang on the register tree two levels above the nearest
+register leaf, each through a buffer beside its pin, because a read takes 7.7 ns of the period at
+the slow corner and the capturing registers need the SRAM's edge about 0.3 ns before their own.
+Insertion delay is at most 3.0 ns and core skew at most 0.6 ns over the registers and the SRAM
+clock pins, both measured by ``scripts/check_clock.tcl`` on the routed database at every corner.
+``pix_clk`` has a small tree in the west region.
 
 Each reset is asserted asynchronously and released by ``trk_reset_sync`` (two flops) in its own
 domain, and also in the other domain for the pixel FIFOs. The FIFOs carry Gray-coded pointers
@@ -734,5 +740,5 @@ Clock nets above the leaves are routed on Metal4 and Metal5 only. Cells with fiv
 pins get one site of padding on each side. Every fourth Metal4 track across the block is blocked for
 the chip's feed-throughs, with the grid's via stacks kept off those tracks. Over an SRAM the macro's
 own obstruction already covers Metal4, so no feed-through can pass there, whatever the block does.
-``scripts/rule_check.tcl`` measures all three rules on the routed database and reports the reserved
+``scripts/check_rules.tcl`` measures all three rules on the routed database and reports the reserved
 tracks inside macro footprints apart from those in the logic area.
