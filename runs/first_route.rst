@@ -104,6 +104,19 @@ lead the slow skew was 0.633 ns (the registers alone 0.303 ns), with bank 7 on t
 further up that the selection then allowed; the selection now takes two levels and falls back
 only to one. The same run still had one trunk piece of 2.10 um on Metal3.
 
+Route check
+-----------
+
+``scripts/check_route.py`` holds the final reports to what CI needs (``make check-route``): no
+router marker, no unrouted net, no antenna violation, no name clash, no unconstrained endpoint but
+the unread inputs that the sign-off configuration lists, and no setup or hold miss that
+``signoff/pending`` does not list. ``tests/route/bad_reports.sh`` writes reports with a setup miss,
+a router marker and a stray unconstrained endpoint, and the check failed on all three::
+
+    check_route: FAIL setup slack -0.050 ns, and rybnikon_trk:slack:setup/func/* is not pending
+    check_route: FAIL router DRC markers 1, and rybnikon_trk:routing:rules is not pending
+    check_route: FAIL 1 unconstrained endpoints: res_ready
+
 What was not run
 ----------------
 

@@ -135,4 +135,8 @@ router's count. Area is the flow's design area, macros included and fill left ou
      - 6,201,682
      - `First routes <first_route.rst>`_
 
+A CI rehearsal of commit 4b9da8f in a fresh clone with an empty HOME ran ``make test`` with its
+eight steps in 29 min 30 s: 8 passed, 0 failed (mutants open under their pending row, 20 of 30),
+with the same final slack as the table's last row.
+
 Area and cell counts of the routed layouts are in the whole sign-off record.

@@ -18,7 +18,10 @@ every group, both modes) was made on the routed layout of commit 9977cb3 and is 
 `runs/signoff_whole.rst`; its misses stand in `signoff/pending`. The layout was then improved
 (SRAM clock lead, port buffers held, trunk ECO), and the figures marked "final" come from the
 flow's own reports and the project's scripts on the layout of commit 40e8284, which has had no
-whole sign-off run of its own. The RTL is frozen at commit 67ec3a6 (`runs/rtl_freeze.rst`).
+whole sign-off run of its own. The RTL is frozen at commit 67ec3a6 (`runs/rtl_freeze.rst`). A CI
+rehearsal of commit 4b9da8f in a fresh clone with an empty HOME passed all eight steps of `make
+test` in 29.5 minutes. `make signoff` has not yet been run end to end: the whole run was started
+by hand with the same command in a clean clone.
 
 | target | required | measured | run |
 |---|---|---|---|
