@@ -104,7 +104,7 @@ position p. With e = S[j][i] − t(i+1, j+1)::
     p  = p - (dx, dy)
 
 This is delta = 128 G^-1 b in 1/64 pixel, since gx and e carry the factors 2 and 16 of their
-formats. The level ends when |dx| and |dy| are both below the convergence threshold, or when the
+formats. The level ends when \|dx\| and \|dy\| are both below the convergence threshold, or when the
 level's iteration count reaches the limit. A threshold of 0 therefore runs every level to its
 limit.
 
@@ -135,7 +135,7 @@ With u the previous position from the table and v the prediction, the forward pa
 previous image (template, t0 = u) into the current image (search, s0 = v) and ends at w. The
 backward pass runs from the current image (t0 = w) into the previous one, starting at
 s0 = w − v + u, so that it starts from the prediction mirrored, and ends at u'. The track is
-``FB_REJECT`` if |u'_x − u_x| or |u'_y − u_y| exceeds the rejection distance, and ``OK``
+``FB_REJECT`` if \|u'_x − u_x\| or \|u'_y − u_y\| exceeds the rejection distance, and ``OK``
 otherwise. Both report w. A failing check in either pass gives its status.
 
 Reciprocal

@@ -88,7 +88,7 @@ below the last one.
 With the trunk nets held to their layers only by ``set_routing_layers -clock``, the rule script
 found 2,028 pieces of trunk on Metal2 and Metal3 beyond pin access (5.6 mm of 1,188 mm). Holding
 the trunk nets, found by query, to Metal4 and Metal5 in both routers brought this to 7 pieces on
-two nets (4 um).
+two nets (4 um), and to 3 in the runs after it.
 
 Sign-off names and SRAM clocks
 ------------------------------
@@ -117,8 +117,21 @@ a router marker and a stray unconstrained endpoint, and the check failed on all 
     check_route: FAIL router DRC markers 1, and rybnikon_trk:routing:rules is not pending
     check_route: FAIL 1 unconstrained endpoints: res_ready
 
+Trunk ECO
+---------
+
+The ECO stage (``flow/eco_trunk.tcl``) reads the rule check's list of off-layer trunk pieces on
+the routed database. Routing the two named nets again, held to Metal4 and Metal5, left one piece
+of 2.02 um that ends at the input pin of ``clkbuf_4_10__f__000699_``; a new router seed gave the
+same piece, because it is the router's way into that pin. The stage therefore also moves each
+cell whose pin lies within 3 um of a piece by two sites and routes all its nets again. On commit
+10e1f5f it moved ``clkbuf_leaf_12_clk_trunk_050089`` and ``clkbuf_4_10__f__000699_``, and the rule
+check then found no violation of any of the three rules, with no router marker and the slack
+unchanged (+0.159 ns setup, +0.089 ns hold).
+
 What was not run
 ----------------
 
-The rule script's last trunk pieces were not mended by an ECO. The whole sign-off on commit
-9977cb3 is recorded in `Whole sign-off on the routed design <signoff_whole.rst>`_.
+No whole sign-off ran on the layouts after commit 9977cb3, whose run is recorded in `Whole
+sign-off on the routed design <signoff_whole.rst>`_. The route check's figures for the later
+layouts are the flow's own.

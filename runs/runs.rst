@@ -126,11 +126,19 @@ router's count. Area is the flow's design area, macros included and fill left ou
      - 0
      - 6,201,682
      - `First routes <first_route.rst>`_
-   * - trunk ECO
+   * - trunk ECO, nets routed again
      - 40e8284
      - +0.159 / 0
      - +0.089
      - as 3ccc136 (2 nets routed again)
+     - 0
+     - 6,201,682
+     - `First routes <first_route.rst>`_ (1 trunk piece left)
+   * - trunk ECO, two cells moved
+     - 10e1f5f
+     - +0.159 / 0
+     - +0.089
+     - as 3ccc136 (the trunk nets and the nets of the 2 moved cells routed again)
      - 0
      - 6,201,682
      - `First routes <first_route.rst>`_

@@ -5,7 +5,16 @@ The whole sign-off (``signoff run signoff/rybnikon_trk.toml -j 3 --record``, eve
 ``func`` and ``shift``) ran on commit 9977cb3 in a clean clone, with the synthesized netlist, the
 routed DEF and the GDS of that commit's flow. It took about two hours on three jobs, beside other
 work on the machine. The verdict is not a pass: three checks missed, and they stand in
-``signoff/pending``.
+``signoff/pending``. The last lines of its report::
+
+    SIGNOFF FAIL rybnikon_trk (not signed off): 26 passed; failed: rtl, electrical; open: mutants;
+      not applicable: frozen, rebuilt, levels, faults, record
+    figures: bench_dense_tracks=64 synth_cells=1.9234e+05 die_area_um2=8.7649e+06
+      core_area_um2=8.6307e+06 cell_area_um2=3.6953e+06 wire_length_um=1.3891e+07 power_mw=119.44
+      period_ns=9.259 setup_slack_ns=0.031599 hold_slack_ns=0.06865 timed_endpoints=1.6214e+05
+
+Its figures were written to ``runs/signoff.csv`` (``--record``), which the ``record`` check of
+later runs compares against.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +37,9 @@ work on the machine. The verdict is not a pass: three checks missed, and they st
      - pass, 24 of 24
      - every run on the synthesized and the final netlist from random starts and all ones
    * - mutants
-     - **fail**
-     - 20 of 30 over all modules (bar 26), 17 of 20 in control logic (bar 14)
+     - **open**
+     - 19 of 30 over all modules (bar 26); control logic passes. The bench of commit 4b9da8f
+       catches 20 of 30 (CI rehearsal)
    * - structure
      - pass
      - 9 constant outputs and 6 unread inputs listed, as the interface defines them
@@ -48,9 +58,9 @@ work on the machine. The verdict is not a pass: three checks missed, and they st
    * - routing, antenna
      - pass
      - the router's checker skips some LEF58 enclosure rules
-   * - power, ir
+   * - ir
      - pass
-     - workload: the dense run; drop fed at 220 points a rail
+     - drop fed at 220 points a rail
    * - drc, lvs
      - pass
      - the kit's main rules; the extra rules and density left out; SRAMs are black boxes
@@ -59,7 +69,11 @@ work on the machine. The verdict is not a pass: three checks missed, and they st
      - the kit flow's rules are nominal only, so maximum and minimum RC are 1.12 and 0.88 times
    * - slack
      - pass, 39 of 39
-     - setup, hold, recovery, removal, gating and pulse width, both modes, every corner
+     - setup, hold, recovery, removal, gating and pulse width, both modes, every corner; worst
+       setup +0.032 ns, worst hold +0.069 ns
+   * - power
+     - pass
+     - 119.4 mW on the dense run at the typical corner
    * - clocks, sdc, constrained, exceptions
      - pass
      -
@@ -89,7 +103,8 @@ that the command fits at 130 nm on this machine. Our own equivalence job (``make
 equivalence-routed``) proves the routed netlist equal to the RTL with scan held off, in about a
 minute and a half, so the function is covered, but the sign-off's own check stays open.
 
-**mutants.** The bench now catches 20 of 30. Of the ten survivors, five are believed to change
+**mutants.** The bench of this run caught 19 of 30, and the bench of commit 4b9da8f catches 20.
+Of the ten survivors of the latter, five are believed to change
 nothing at the ports, and we do not count them as caught:
 
 - 0: the compare differs only for row index 3, which template rows 0 to 10 never give;
@@ -107,10 +122,11 @@ survivors 94, 104 and 108, need tests that reach those states.
 Own scripts
 -----------
 
-On the final layout of commit 40e8284 (the same database, two trunk nets routed again by the
-ECO), ``make scan-check`` passed all 16 chains, ``make xreset-routed`` passed from X, ``make
-equivalence-routed`` proved the netlist equal to the RTL, and ``make rule-check`` found padding 0,
-reserved tracks 0 and one trunk piece of 2.02 um on Metal3. ``make clock-check`` passed at every
+On the final layout of commit 10e1f5f (the same design with the SRAM clocks two levels up, the
+port buffers held, and two trunk nets routed again by the ECO, which moved two buffers by two
+sites), ``make scan-check`` passed all 16 chains, ``make xreset-routed`` passed from X, ``make
+equivalence-routed`` proved the netlist equal to the RTL, and ``make rule-check`` found no trunk,
+padding or reserved-track violation. ``make clock-check`` passed at every
 corner, over registers and SRAM clock pins together, with the flow's one SPEF (nominal rules) read
 at each corner:
 

@@ -8,7 +8,7 @@ block, `rybnikon_trk`, on IHP SG13G2 at 108 MHz, with eleven SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The picture is drawn by `scripts/gds_merge.py` from the GDS of the final layout of commit 40e8284
+The picture is drawn by `scripts/gds_merge.py` from the GDS of the final layout of commit 10e1f5f
 (`make gds`).
 
 ## Targets and results
@@ -16,8 +16,8 @@ The picture is drawn by `scripts/gds_merge.py` from the GDS of the final layout 
 The design is **not signed off**. The whole sign-off run (`signoff run signoff/rybnikon_trk.toml`,
 every group, both modes) was made on the routed layout of commit 9977cb3 and is recorded in
 `runs/signoff_whole.rst`; its misses stand in `signoff/pending`. The layout was then improved
-(SRAM clock lead, port buffers held, trunk ECO), and the figures marked "final" come from the
-flow's own reports and the project's scripts on the layout of commit 40e8284, which has had no
+(SRAM clock lead, port buffers held, a trunk ECO that reroutes and moves two cells), and the figures marked "final" come from the
+flow's own reports and the project's scripts on the layout of commit 10e1f5f, which has had no
 whole sign-off run of its own. The RTL is frozen at commit 67ec3a6 (`runs/rtl_freeze.rst`). A CI
 rehearsal of commit 4b9da8f in a fresh clone with an empty HOME passed all eight steps of `make
 test` in 29.5 minutes. `make signoff` has not yet been run end to end: the whole run was started
@@ -25,14 +25,14 @@ by hand with the same command in a clean clone.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup, slow corner | 9.259 ns, slack >= 0 | sign-off: met in both modes at both corners (`slack` 39 of 39); final: +0.159 ns (flow, extracted) | whole sign-off, 9977cb3; `make route`, 40e8284 |
+| core clock, setup, slow corner | 9.259 ns, slack >= 0 | sign-off: +0.032 ns, met in both modes at every corner (`slack` 39 of 39); final: +0.159 ns (flow, extracted) | whole sign-off, 9977cb3; `make route`, 10e1f5f |
 | pixel clock, scan shift clock | 37.037 ns, 40 ns | sign-off: met | whole sign-off, 9977cb3 |
-| hold, fast corner | >= 0 | sign-off: met; final: +0.089 ns (flow) | whole sign-off, 9977cb3; `make route`, 40e8284 |
+| hold, fast corner | >= 0 | sign-off: +0.069 ns; final: +0.089 ns (flow) | whole sign-off, 9977cb3; `make route`, 10e1f5f |
 | port budgets | 3.7 ns in, 4.2 ns out (north); 18.5 ns (west) | `sdc`, `constrained`, `clocks` pass | whole sign-off, 9977cb3 |
-| insertion delay, core skew (own script) | <= 3.0 ns, <= 0.6 ns | final: slow 2.814 / 0.544 ns, typical 1.871 / 0.347 ns, fast 1.357 / 0.263 ns (registers and SRAM clock pins) | `make clock-check`, 40e8284 |
+| insertion delay, core skew (own script) | <= 3.0 ns, <= 0.6 ns | final: slow 2.814 / 0.544 ns, typical 1.871 / 0.347 ns, fast 1.357 / 0.263 ns (registers and SRAM clock pins) | `make clock-check`, 10e1f5f |
 | clock entry and trunk | southwest corner, trunk on Metal4 and Metal5 | pin at the southwest corner, 5 trunk buffers along the south corridor and up the centre spine | `runs/first_route.rst` |
-| manufacturability rules (own script) | zero violations | padding 0, reserved tracks 0, trunk layers **1** (2.02 um of Metal3 at a buffer pin) | `make rule-check`, 40e8284 |
-| static IR drop | 3 % a rail | `ir` passes, fed at 220 points a rail | whole sign-off, 9977cb3 |
+| manufacturability rules (own script) | zero violations | trunk layers 0, padding 0, reserved tracks 0 | `make rule-check`, 10e1f5f |
+| static IR drop | 3 % a rail | `ir` passes, fed at 220 points a rail; power 119.4 mW on the dense run | whole sign-off, 9977cb3 |
 | DRC, LVS, antennas, router DRC | clean | `drc`, `lvs`, `antenna`, `routing` pass (kit's extra DRC rules left out) | whole sign-off, 9977cb3 |
 | electrical (slew, capacitance, fanout) | Liberty and SDC limits | **1 pin over** (315 fF on a port buffer; held at its size since) | whole sign-off, 9977cb3 |
 | equivalence | netlist equals RTL | `equiv` passes; own proof of the routed netlist against the RTL passes; sign-off's `rtl` check **could not run** (memory) | whole sign-off, 9977cb3; `make equivalence-routed` |
@@ -42,7 +42,7 @@ by hand with the same command in a clean clone.
 | throughput, 64 tracks within sixteen lines | FIGURE dense_tracks 64 | 64 (bench run dense) | whole sign-off, 9977cb3 |
 | results bit for bit with the model | every run | 12 of 12 bench runs pass on RTL, synthesized and final netlists (`bench`, `gatesim` 24 of 24) | whole sign-off, 9977cb3 |
 | coverage | 90 % of lines and branches | 99.02 % lines, 96.66 % branches | whole sign-off, 9977cb3 |
-| mutants | 26 of 30, 14 of 20 in control | **20 of 30**, 17 of 20 | `runs/signoff_whole.rst` |
+| mutants | 26 of 30, 14 of 20 in control | **19 of 30** in the whole run, 20 of 30 with the bench of 4b9da8f; control passes | `runs/signoff_whole.rst` |
 
 ## What is closed and what is open
 
@@ -61,7 +61,6 @@ Open, each listed in `signoff/pending` with its figure where it is a sign-off or
 - the sign-off's `rtl` check: its Yosys read of the RTL to gates was killed for memory at 38 GB on
   this 47 GB machine; the routed netlist is proved equal to the RTL by the project's own
   equivalence job instead;
-- one clock trunk piece of 2.02 um on Metal3 at a buffer pin, which the ECO did not remove;
 - the whole sign-off has not been repeated on the final layout, whose port buffers were held at
   their size after the one capacitance miss;
 - the abstract LEF of the hand-off blocks Metal4 over the whole block, because the reserved-track
