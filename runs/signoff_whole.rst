@@ -119,6 +119,23 @@ see. Survivors 1 (scale overflow with a small negative value), 12 (one edge samp
 slot 4), 16 (a single-quotient row slot) and 30 (replay held by a full pair queue), and control
 survivors 94, 104 and 108, need tests that reach those states.
 
+Partial run on the final layout
+-------------------------------
+
+On the final layout of commit 10e1f5f, a run of the timing group with structure, equivalence,
+antenna, placement and routing (``--only timing,antenna,routing,placement,structure,equiv -j 4``)
+passed placement, structure, equiv, antenna, routing, parasitics, corners, clocks, sdc,
+constrained, exceptions and slack in both modes at every corner, with worst setup +0.060 ns
+(slow corner, ``func``) and worst hold +0.051 ns (fast corner). Its electrical items all passed:
+the port buffer that failed above now meets its limit. The check still failed on its one item
+for the pending list, because the electrical row stood there with nothing failing under it::
+
+    FAIL  electrical   19 of 20 items passed, 787 s
+            fail pending/*: nothing fails under the pending row rybnikon_trk:electrical:*: remove the row
+
+The row was removed. DRC, LVS, IR drop, power and gate-level simulation were not
+repeated on this layout.
+
 Own scripts
 -----------
 
@@ -139,7 +156,7 @@ at each corner:
      - ``pix_clk`` insertion (ns)
      - ``pix_clk`` skew (ns)
    * - slow
-     - 2.814
+     - 2.813
      - 0.544
      - 1.085
      - 0.020

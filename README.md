@@ -17,24 +17,25 @@ The design is **not signed off**. The whole sign-off run (`signoff run signoff/r
 every group, both modes) was made on the routed layout of commit 9977cb3 and is recorded in
 `runs/signoff_whole.rst`; its misses stand in `signoff/pending`. The layout was then improved
 (SRAM clock lead, port buffers held, a trunk ECO that reroutes and moves two cells), and the figures marked "final" come from the
-flow's own reports and the project's scripts on the layout of commit 10e1f5f, which has had no
-whole sign-off run of its own. The RTL is frozen at commit 67ec3a6 (`runs/rtl_freeze.rst`). A CI
+flow's own reports, the project's scripts and a partial sign-off run (timing, structure,
+equivalence, antenna, placement, routing) on the layout of commit 10e1f5f, which has had no whole sign-off run of its
+own. The RTL is frozen at commit 67ec3a6 (`runs/rtl_freeze.rst`). A CI
 rehearsal of commit 4b9da8f in a fresh clone with an empty HOME passed all eight steps of `make
 test` in 29.5 minutes. `make signoff` has not yet been run end to end: the whole run was started
 by hand with the same command in a clean clone.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup, slow corner | 9.259 ns, slack >= 0 | sign-off: +0.032 ns, met in both modes at every corner (`slack` 39 of 39); final: +0.159 ns (flow, extracted) | whole sign-off, 9977cb3; `make route`, 10e1f5f |
+| core clock, setup, slow corner | 9.259 ns, slack >= 0 | sign-off: +0.032 ns, met in both modes at every corner (`slack` 39 of 39); final: +0.060 ns by sign-off's timing, +0.159 ns by the flow | whole sign-off, 9977cb3; partial sign-off and `make route`, 10e1f5f |
 | pixel clock, scan shift clock | 37.037 ns, 40 ns | sign-off: met | whole sign-off, 9977cb3 |
-| hold, fast corner | >= 0 | sign-off: +0.069 ns; final: +0.089 ns (flow) | whole sign-off, 9977cb3; `make route`, 10e1f5f |
+| hold, fast corner | >= 0 | sign-off: +0.069 ns; final: +0.051 ns by sign-off's timing (shift mode), +0.089 ns by the flow | whole sign-off, 9977cb3; partial sign-off, 10e1f5f |
 | port budgets | 3.7 ns in, 4.2 ns out (north); 18.5 ns (west) | `sdc`, `constrained`, `clocks` pass | whole sign-off, 9977cb3 |
-| insertion delay, core skew (own script) | <= 3.0 ns, <= 0.6 ns | final: slow 2.814 / 0.544 ns, typical 1.871 / 0.347 ns, fast 1.357 / 0.263 ns (registers and SRAM clock pins) | `make clock-check`, 10e1f5f |
+| insertion delay, core skew (own script) | <= 3.0 ns, <= 0.6 ns | final: slow 2.813 / 0.544 ns, typical 1.871 / 0.347 ns, fast 1.357 / 0.263 ns (registers and SRAM clock pins) | `make clock-check`, 10e1f5f |
 | clock entry and trunk | southwest corner, trunk on Metal4 and Metal5 | pin at the southwest corner, 5 trunk buffers along the south corridor and up the centre spine | `runs/first_route.rst` |
 | manufacturability rules (own script) | zero violations | trunk layers 0, padding 0, reserved tracks 0 | `make rule-check`, 10e1f5f |
 | static IR drop | 3 % a rail | `ir` passes, fed at 220 points a rail; power 119.4 mW on the dense run | whole sign-off, 9977cb3 |
 | DRC, LVS, antennas, router DRC | clean | `drc`, `lvs`, `antenna`, `routing` pass (kit's extra DRC rules left out) | whole sign-off, 9977cb3 |
-| electrical (slew, capacitance, fanout) | Liberty and SDC limits | **1 pin over** (315 fF on a port buffer; held at its size since) | whole sign-off, 9977cb3 |
+| electrical (slew, capacitance, fanout) | Liberty and SDC limits | 1 pin over in the whole run (315 fF on a port buffer); final: passes, port buffers held at their size | whole sign-off, 9977cb3; partial sign-off, 10e1f5f |
 | equivalence | netlist equals RTL | `equiv` passes; own proof of the routed netlist against the RTL passes; sign-off's `rtl` check **could not run** (memory) | whole sign-off, 9977cb3; `make equivalence-routed` |
 | scan shift, reset from X (own scripts) | every chain shifts; no unknown control output | 16 chains of 1,744, 1,745 and 564 flops pass; reset from X passes on RTL and routed netlist | `make scan-check xreset xreset-routed` |
 | outline, utilization | rectangle, 60 % at start | 3977.28 x 2203.74 um (8.765 mm2), 60.0 % at the floorplan, frozen | `runs/rtl_freeze.rst` |
@@ -61,8 +62,9 @@ Open, each listed in `signoff/pending` with its figure where it is a sign-off or
 - the sign-off's `rtl` check: its Yosys read of the RTL to gates was killed for memory at 38 GB on
   this 47 GB machine; the routed netlist is proved equal to the RTL by the project's own
   equivalence job instead;
-- the whole sign-off has not been repeated on the final layout, whose port buffers were held at
-  their size after the one capacitance miss;
+- the whole sign-off has not been repeated on the final layout; its partial run passed timing,
+  electrical, structure, equivalence, antennas, placement and routing, and the rest (DRC, LVS, IR drop, gate-level
+  simulation) rests on the whole run of 9977cb3;
 - the abstract LEF of the hand-off blocks Metal4 over the whole block, because the reserved-track
   blockages are written into it, so the chip cannot yet use the feed-through tracks from it;
 - the cell count is nearly twice the first estimate (see the plan, section Size and P);
