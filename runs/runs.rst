@@ -145,6 +145,7 @@ router's count. Area is the flow's design area, macros included and fill left ou
 
 A CI rehearsal of commit 4b9da8f in a fresh clone with an empty HOME ran ``make test`` with its
 eight steps in 29 min 30 s: 8 passed, 0 failed (mutants open under their pending row, 20 of 30),
-with the same final slack as the table's last row.
+with the same final slack as the table's last row. A second rehearsal, of commit a206881 with the
+trunk ECO's cell moves, passed 8 of 8 in 30 min 24 s.
 
 Area and cell counts of the routed layouts are in the whole sign-off record.

@@ -20,8 +20,8 @@ every group, both modes) was made on the routed layout of commit 9977cb3 and is 
 flow's own reports, the project's scripts and a partial sign-off run (timing, structure,
 equivalence, antenna, placement, routing) on the layout of commit 10e1f5f, which has had no whole sign-off run of its
 own. The RTL is frozen at commit 67ec3a6 (`runs/rtl_freeze.rst`). A CI
-rehearsal of commit 4b9da8f in a fresh clone with an empty HOME passed all eight steps of `make
-test` in 29.5 minutes. `make signoff` has not yet been run end to end: the whole run was started
+rehearsal of commit a206881 in a fresh clone with an empty HOME passed all eight steps of `make
+test` in 30.4 minutes. `make signoff` has not yet been run end to end: the whole run was started
 by hand with the same command in a clean clone.
 
 | target | required | measured | run |
