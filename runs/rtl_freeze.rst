@@ -8,7 +8,7 @@ No run of this round called for an RTL change. The routed layouts met setup and 
 flow, the whole sign-off of commit 9977cb3 found no fault in the design's function or structure,
 and the bench's new checks (order of replay rows, FIFO handshakes, line framing, waiting bits,
 the 1,040-cycle table clear after reset) all passed on this RTL. The coverage check of that run
-passed: 99.02 % of lines and 96.66 % of branches, against 90 %. Mutants are not at their bar (20 of
+passed: 98.93 % of lines and 96.52 % of branches, against 90 %. Mutants are not at their bar (20 of
 30 over all modules, against 26), and the survivors are answered by better tests, never by RTL
 changes, so they do not hold the freeze.
 

@@ -31,8 +31,7 @@ later runs compares against.
      - twelve runs in 43 s; ``dense_tracks`` 64
    * - coverage
      - pass
-     - 99.02 % of lines, 96.66 % of branches (the bench's own coverage run); 28 points in
-       constant code not counted
+     - 98.93 % of lines, 96.52 % of branches; 28 points in constant code not counted
    * - gatesim
      - pass, 24 of 24
      - every run on the synthesized and the final netlist from random starts and all ones

@@ -42,7 +42,7 @@ by hand with the same command in a clean clone.
 | size | about 100,000 cells, about 6 mm2 | 192,356 synthesized cells; planned size corrected in the plan | `runs/first_full_p2.rst` |
 | throughput, 64 tracks within sixteen lines | FIGURE dense_tracks 64 | 64 (bench run dense) | whole sign-off, 9977cb3 |
 | results bit for bit with the model | every run | 12 of 12 bench runs pass on RTL, synthesized and final netlists (`bench`, `gatesim` 24 of 24) | whole sign-off, 9977cb3 |
-| coverage | 90 % of lines and branches | 99.02 % lines, 96.66 % branches | whole sign-off, 9977cb3 |
+| coverage | 90 % of lines and branches | 98.93 % lines, 96.52 % branches | whole sign-off, 9977cb3 |
 | mutants | 26 of 30, 14 of 20 in control | **19 of 30** in the whole run, 20 of 30 with the bench of 4b9da8f; control passes | `runs/signoff_whole.rst` |
 
 ## What is closed and what is open
