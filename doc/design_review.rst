@@ -123,3 +123,29 @@ Rybnikon-TRK interface document and the Rybnikon-TRK plan.
      - six contexts at P = 2 and seven at P = 3, with two template slots more than contexts,
        budgeted before the floorplan (plan, Pipeline and throughput, and Size and P)
      - bench runs ``dense`` and ``converge``
+
+Changes after RTL freeze
+------------------------
+
+The RTL was frozen at commit 67ec3a6 with the outline. Each later change has a row here with its
+reason, and keeps the function and the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - reason
+     - severity
+     - change
+     - covered by
+   * - C1
+     - sign-off's ``rtl`` check reads the RTL to generic gates, and its read was killed for memory
+       above 46 GiB on the whole design. The row base table of ``trk_fetch_rowbase`` was written as
+       band arithmetic inside the loops of a combinational block, which that reader elaborates as
+       live dividers and multipliers for every table entry (over 7 GiB for one copy alone)
+     - high
+     - each table entry is a parameter, computed at elaboration by the same functions, and the block
+       only selects it. The table and the module's ports are unchanged. The read of the whole
+       design then takes 1.9 GiB and 38 s (runs/rtl_check.rst)
+     - all twelve bench runs; routed equivalence with the RTL; sign-off's ``rtl`` check
