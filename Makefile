@@ -22,7 +22,7 @@ FLOW_CORNERS := $(FLOW_BASE) flow/open_corners.tcl $(LAYOUT_TOOL_INPUTS)
 FLOORPLAN_INPUTS := $(FLOW_BASE) flow/floorplan.tcl flow/macros.tcl flow/tracks.tcl flow/pins.tcl \
     flow/scan_swap.tcl flow/power.tcl
 
-.PHONY: all synth floorplan place cts route check-route equivalence-routed gds handoff scan-check xreset xreset-routed clock-check rule-check signoff-run check-floorplan early equivalence signoff-front signoff picture versions test clean
+.PHONY: all synth floorplan place cts route check-route equivalence-routed gds handoff scan-check xreset xreset-routed clock-check rule-check signoff-run release check-floorplan early equivalence signoff-front signoff picture versions test clean
 
 all: place
 
@@ -138,8 +138,14 @@ rule-check: route
 # The whole sign-off from a clean checkout: layout to GDS, the sign-off command, then the own checks.
 # Each step runs even after one fails, and the count of both ends it.
 SIGNOFF_STEPS := gds handoff signoff-run equivalence-routed scan-check xreset xreset-routed clock-check rule-check check-route
+# Four jobs keep the whole run within the machine's memory
+SIGNOFF_JOBS ?= 4
 signoff-run: gds
-	signoff run $(SIGNOFF_CONFIG) -j 3 --record
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
+
+# The release bars, on the build that the whole run judged
+release: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff_release
 
 signoff:
 	@passed=0; failed=0; \
