@@ -76,25 +76,66 @@ not yet reached its JSON write, so we stopped it at 60 minutes (``exited with -1
 the rate it ran, the read alone would take several hours, and the proofs that follow it work on a
 model of the same size.
 
+Attempt c: the cause, and a fix in the RTL
+------------------------------------------
+
+Before any area recovery we looked at where the read spends its memory. We ran the check's own read
+script (the ``read.ys`` that it writes into its folder) with each module in turn as the top, under a
+memory limit of 8 GiB. Every module read in under 400 MB, except three: ``trk_fetch``,
+``trk_template`` and ``trk_fetch_rowbase``, the last being the module that the first two instantiate.
+``trk_fetch_rowbase`` alone, a 54-line table of bank row addresses, hit the limit after 52 s, in the
+``techmap`` step, while it mapped divider and adder templates up to 64 bits wide::
+
+    [00015.013665] Using template $paramod\_90_lcu_brent_kung\WIDTH=32'00000000000000000000000000110111 for cells of type $lcu.
+    trk_fetch_rowbase rc=134 7233712 kB 0:52.03
+
+The module built its table in a combinational block, with the band arithmetic
+(``start(band) + ((slot + i) % slots(band)) * words(band)``) inside two loops over band and slot.
+Synthesis folds all of it to constants, but the generic-gate read keeps each call of the band
+functions as logic, so every one of the 88 table entries, in each of the seven copies, became a
+32-bit divider and multiplier that were only folded after mapping. The cell count had nothing to do
+with it.
+
+The fix (design review, Changes after RTL freeze, C1) makes each entry a parameter, computed at
+elaboration by the same functions, so that the block only selects among constants. The table, the
+ports and the function are unchanged: all twelve bench runs pass, and synthesis gives 191,993 cells
+where it gave 192,356. With it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read
+     - before
+     - after
+   * - ``trk_fetch_rowbase`` alone
+     - over 7.2 GiB, stopped by the limit
+     - 45 MB, 0.2 s
+   * - ``trk_fetch`` alone
+     - over 7.1 GiB, stopped by the limit
+     - 1.4 GiB, 25 s
+   * - whole design, the check's read script
+     - over 78 GiB, not finished after an hour
+     - 1.9 GiB, 38 s
+
+Then the check itself, with a mutant run and flow runs beside it, on the final
+layout of commit e4d35a8 against the new RTL of commit f18881b::
+
+    signoff run signoff/rybnikon_trk.toml --only rtl -j 4 --out /var/cache/rybnikon/rtl_c/out
+
+    FAIL  rtl          7 of 8 items passed, 1770 s
+            fail pending/run: nothing fails under the pending row rybnikon_trk:rtl:run: remove the row
+            note: compared only with scan_en = 0, test_mode = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+            note: not a full proof: 2131 of 83214 compare points rest on 20000 random cycles (u_fetch.ahead_allowed, u_fetch.it_bx[0], u_fetch.it_bx[10] and 2128 more)
+
+Every item of the check passed, and the only failure was that its pending row had nothing left under
+it, so the row was removed. The sign-off process peaked at 4.4 GiB, and the machine at 10.8 GiB in
+use with the other two runs beside it. 2,131 of the 83,214 compare points (2.6 %) are not proved
+but rest on the check's random runs; the rest are proved. The area recovery named as attempt c
+was not needed and was not made.
+
 What the whole sign-off needs
 -----------------------------
 
-The ``rtl`` check alone needs more than 78 GiB for its gate-level read of this RTL, so on this
-47 GiB machine it cannot finish, with or without swap, in the time of a sign-off run. The whole
-sign-off of commit e4d35a8 was therefore run without swap (``runs/signoff_final.rst``). There the
-read filled the machine (48.2 GB in use, Yosys at 35.8 GB resident) and the kernel killed it 513 s
-into the check, with no other job lost; from then on the rest of the run used at most 27 GB.
-
-Attempt c: area recovery (not made)
------------------------------------
-
-The third attempt named for this miss is to bring the RTL towards 150,000 cells without cutting any
-function: the fetch, template and solve units together hold about 151,000 cells where the plan
-counted 76,000. The largest candidates, from the plan's own breakdown, are the solve unit's four
-16 x 31 adjugate products, which are evaluated every cycle while an iteration ends only every four
-cycles and could share one multiplier, and the template unit at 34,600 cells against 15,000. It
-is an RTL change after freeze, which must be bit-exact with the model, go into the design review
-table, and be followed by the whole flow, the bench and a whole sign-off again. It was not made in
-this run of work. Until then, our own equivalence job (``make equivalence-routed``) proves the
-routed netlist equal to the RTL with scan held off, and the sign-off's ``equiv`` check proves the
-final netlist equal to the synthesized one.
+With the fix, the ``rtl`` check needs about 5 GiB, and the whole sign-off fits the 47 GiB machine
+without swap. The figures of the whole run are in ``runs/signoff_final.rst``.
