@@ -106,12 +106,77 @@ jog that the trunk ECO could not remove. The routed equivalence of run C had not
 minutes (the final layout's takes a minute and a half) and was stopped, to leave the machine to the
 whole sign-off, so run C is not proved equal to the RTL.
 
+Second round
+------------
+
+The second round started from the RTL of commit f18881b, whose netlist differs slightly from the
+one above, and read the tree builder's own report of each tree (its estimate, before routing) and
+the latest register's clock path, instead of only the end figures. Each run is kept as a patch on
+f18881b (``runs/clock_insertion_c2.patch``, ``_d1``, ``_d2`` and ``_d3``).
+
+First, run C again (C2) through routing, measured on the flow's SPEF with the slow capacitance
+factor. Its latest register is ``u_fetch.template_rows[145]`` at 3.172 ns, and its clock path
+below the trunk's last buffer (1.069 ns, at the core's centre) passes nine tree buffers of 0.14 to
+0.30 ns each. Three of them, after a cell that the builder names a leaf, are small
+``sg13g2_buf_4`` stages with loads of 17 to 119 fF, which pad this register to meet the gated
+branches. The builder says so itself::
+
+    [WARNING CTS-0927] clk reaches a clock gate or divider 819.5 ps before its last register.
+    [INFO CTS-0102]  Path depth 14 - 16
+    [INFO CTS-0901]  Latency 2524.0 - 2660.9 ps, skew 136.9 ps, largest slew at a register 93.0 ps
+
+Three changes followed from that reading, each run alone on top of C2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - run
+     - change, and why
+     - result (the builder's estimate unless stated)
+   * - baseline
+     - the flow of commit 424324a, no clock change
+     - 2509.8 to 2665.5 ps, depth 14 to 16, 11,606 buffers; gates reached 1,318 ps before the last
+       register
+   * - C2
+     - run C on the new RTL
+     - 2524.0 to 2660.9 ps, depth 14 to 16, 11,795 buffers; 3.172 ns at the latest register on
+       the routed layout
+   * - D1
+     - the trunk's last net given to the builder as the root (``-clk_nets``), because without a list
+       it adds a root buffer of its own at the port, 20 um before the trunk's first buffer
+       (0.115 ns)
+     - 2087.5 to 2488.2 ps, skew 400.7 ps, depth 3 to 15; with a list of roots the builder builds
+       nothing behind the gate copies, whose nets then reach slews of 2.3 ns
+       (``CTS-0915 ... clock_gate_copy_net_407: slews of 2345 and 1918 ps``), and global routing
+       read 3.39 ns of clock latency at launching registers. Rejected
+   * - D2
+     - repeaters at most 800 um apart, since a ``sg13g2_buf_16`` drives 1 mm of Metal4 in about
+       0.22 ns, and a leaf slew aim of 139 ps in place of 92 ps (sign-off allows 150 ps at the
+       typical corner)
+     - 2766.6 to 2953.4 ps, depth 16 to 19: worse on both counts
+   * - D3
+     - gate copies limited to 60 um across as well as to 8 registers, so that a copy drives its
+       registers without a tree of its own; and the port's extra root buffer taken out after the
+       tree is built
+     - 6,753 copies, 2532.9 to 2787.9 ps, depth 14 to 17; gates reached 622 ps before the last
+       register. The buffer removal then stopped on the trunk's dont_touch (``ODB-0370``), so the
+       run ended at the tree
+
+None of the three moves the latest register below C2's, and none was routed to the end. The
+builder joins cells that lie far apart in twos to fours (``CTS-0995``), so a register lies nine or
+more buffers below the trunk's end whichever limits it is given, at 0.15 to 0.3 ns each. What the
+clock needs is fewer and stronger levels between the centre and the leaves: a tree of our own with
+a fanout near eight from the trunk's end to about 400 taps, each with a local tree below it, and
+every gate copy placed in a tap's region. That is a larger change than a setting, and it was not
+made in this round.
+
 Decision
 --------
 
 No attempt met the limit, and C broke the trunk-layer rule that the final layout meets, so the
-whole sign-off judged the final layout unchanged and the miss stands in ``signoff/pending`` with
-its figure. What we expect to close it, in this order: the via resistance fix of A in
+whole sign-off judged the final layout's clock tree unchanged, and the miss stands in
+``signoff/pending`` with its figure. What we expect to close it, in this order: the via resistance fix of A in
 ``flow/rc.tcl``; the gate split of C, with the ECO extended to gated clock roots; placement of the
 template row registers in fewer regions (a region per template slot beside the fetch pair that
 reads it), so that a gate's copies need no core-wide fan-in; and wider clock wires once a valid
