@@ -174,6 +174,30 @@ router's count. Area is the flow's design area, macros included and fill left ou
      - 0
      - 6,201,682
      - `Whole sign-off of the final layout <signoff_final.rst>`_: SIGNOFF OPEN, 27 passed; own scripts 9 of 10
+   * - row base table at elaboration, one global-route repair
+     - f18881b
+     - -0.309 / -0.756 (global route -4.653)
+     - +0.095
+     - 2,100
+     - 0
+     - not kept
+     - `Global-route repair in two rounds <global_route_repair.rst>`_
+   * - global-route repair in two rounds, trunk ECO of eight sites
+     - 424324a
+     - +0.211 / 0 (global route -1.158)
+     - +0.087
+     - 2,134
+     - 0
+     - 6,218,167
+     - `Global-route repair in two rounds <global_route_repair.rst>`_
+   * - C2, D1, D2, D3: clock tree trials on f18881b
+     - scratch
+     - C2 routed, the rest stopped at the tree or at global route
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - `Clock insertion <clock_insertion.rst>`_ (second round; C2 3.172 ns at the latest register)
 
 A CI rehearsal of commit 4b9da8f in a fresh clone with an empty HOME ran ``make test`` with its
 eight steps in 29 min 30 s: 8 passed, 0 failed (mutants open under their pending row, 20 of 30),
