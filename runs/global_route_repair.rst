@@ -22,9 +22,10 @@ driving up to 0.47 pF at 2.9 ns of slew::
      4    0.467    2.914    1.652    9.935 ^ fanout61246/X (sg13g2_buf_1)
 
 The repair on extracted wires after detailed routing brought that back to -0.309 ns but not
-further. The pair's registers lie 390 um from the bank pins they capture in this placement (their
-mean y is 944 um, against 517 to 1,793 um for the other pairs, each of which sits in its own
-banks' channel or beside it).
+further. In this placement the pair's read registers lie about 390 um above the bank pins that
+they capture: their mean y is 944 um, while the channel between ``u_bank_5`` and ``u_bank_4``
+ends at 571 um. The read registers of the other three pairs lie at the height of their own banks'
+channels (mean y 517, 1,771 and 1,793 um).
 
 Fix
 ---
