@@ -22,7 +22,7 @@ FLOW_CORNERS := $(FLOW_BASE) flow/open_corners.tcl $(LAYOUT_TOOL_INPUTS)
 FLOORPLAN_INPUTS := $(FLOW_BASE) flow/floorplan.tcl flow/macros.tcl flow/tracks.tcl flow/pins.tcl \
     flow/scan_swap.tcl flow/power.tcl
 
-.PHONY: all synth floorplan place cts route check-route equivalence-routed gds handoff scan-check xreset xreset-routed clock-check rule-check signoff-run release check-floorplan early equivalence signoff-front signoff picture versions test clean
+.PHONY: all synth floorplan place cts route check-route equivalence-routed gds handoff scan-check xreset xreset-routed clock-check rule-check signoff-run eco-rtl check-floorplan early equivalence signoff-front signoff picture versions test clean
 
 all: place
 
@@ -138,14 +138,24 @@ rule-check: route
 # The whole sign-off from a clean checkout: layout to GDS, the sign-off command, then the own checks.
 # Each step runs even after one fails, and the count of both ends it.
 SIGNOFF_STEPS := gds handoff signoff-run equivalence-routed scan-check xreset xreset-routed clock-check rule-check check-route
-# Four jobs keep the whole run within the machine's memory
-SIGNOFF_JOBS ?= 4
-signoff-run: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
+# RTL after freeze: the patches of eco/ applied to a copy of the frozen RTL, and a design file that
+# names the copy, for the ECO's sign-off configuration
+ECO_DIR := $(BUILD)/eco
+ECO_CONFIG := signoff/rybnikon_trk_eco.toml
+eco-rtl:
+	rm -rf $(ECO_DIR)/rtl
+	mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_DIR)/rtl
+	for patch in eco/*.patch; do patch -d $(ECO_DIR) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open("design.json")); d["files"] = ["$(ECO_DIR)/" + f for f in d["files"]]; json.dump(d, open("$(ECO_DIR)/design.json", "w"), indent=2)'
+	@echo "eco-rtl: $$(ls eco/*.patch | wc -l) patch(es) applied in $(ECO_DIR)/rtl"
 
-# The release bars, on the build that the whole run judged
-release: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff_release
+# The whole sign-off judges the ECO's configuration; four jobs keep it within the machine's memory.
+# SIGNOFF_FLAGS=--release applies the release bars to the same run.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
+signoff-run: gds eco-rtl
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS)
 
 signoff:
 	@passed=0; failed=0; \

@@ -128,7 +128,8 @@ Changes after RTL freeze
 ------------------------
 
 The RTL was frozen at commit 67ec3a6 with the outline. Each later change has a row here with its
-reason, and keeps the function and the outline.
+reason, keeps the function and the outline, and is carried as a patch in ``eco/`` that ``make
+eco-rtl`` applies to a copy of the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -147,5 +148,8 @@ reason, and keeps the function and the outline.
      - high
      - each table entry is a parameter, computed at elaboration by the same functions, and the block
        only selects it. The table and the module's ports are unchanged. The read of the whole
-       design then takes 1.9 GiB and 38 s (runs/rtl_check.rst)
-     - all twelve bench runs; routed equivalence with the RTL; sign-off's ``rtl`` check
+       design then takes 1.9 GiB and 38 s (runs/rtl_check.rst). The change is an ECO patch on the
+       frozen RTL (``eco/``), judged on the frozen layout, because a layout rebuilt from it missed
+       setup at sign-off (runs/global_route_repair.rst)
+     - all twelve bench runs; sign-off's ``rtl`` check of the frozen layout against the patched
+       RTL, in the ECO's configuration

@@ -1,15 +1,12 @@
 # ECO on the final database: clock trunk pieces that the rule check found off Metal4 and Metal5
 # are routed again, held to those layers. A piece that ends at a pin comes from the way the router
-# reaches that pin, so the cell with that pin moves away from the piece by eco_move_sites and its
-# nets are routed again too.
+# reaches that pin, so the cell with that pin moves two sites and its nets are routed again too.
 set ::clock_tree_built 1
 source flow/open_corners.tcl
 set reports $::env(REPORTS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site_step [[lindex [$block getRows] 0] getSpacing]
-# Far enough to clear the Metal4 tracks that the piece could not reach
-set eco_move_sites 8
 
 # Pieces named by the rule check
 set pieces {}
@@ -36,23 +33,21 @@ foreach {name box} $pieces {
         if {[$pin xMax] < $x1 - $reach || [$pin xMin] > $x2 + $reach} continue
         if {[$pin yMax] < $y1 - $reach || [$pin yMin] > $y2 + $reach} continue
         set inst [$iterm getInst]
-        if {[dict exists $moved [$inst getName]]} continue
-        lassign [$inst getLocation] cell_x
-        dict set moved [$inst getName] [expr {$cell_x >= ($x1 + $x2) / 2 ? 1 : -1}]
+        if {[$inst getName] ni $moved} { lappend moved [$inst getName] }
     }
 }
-puts "eco: [expr {[llength $pieces] / 2}] pieces on [llength $trunk_nets] trunk nets, cells moved: [join [dict keys $moved] { }]"
+puts "eco: [llength $pieces] pieces on [llength $trunk_nets] trunk nets, cells moved: [join $moved { }]"
 
 close [open $reports/eco_drc.rpt w]
 if {[llength $trunk_nets]} {
     remove_fillers
     global_route -start_incremental
     set rerouted $trunk_nets
-    dict for {name direction} $moved {
+    foreach name $moved {
         set inst [$block findInst $name]
         lassign [$inst getLocation] x y
         $inst setPlacementStatus PLACED
-        $inst setLocation [expr {$x + $direction * $eco_move_sites * $site_step}] $y
+        $inst setLocation [expr {$x + 2 * $site_step}] $y
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue

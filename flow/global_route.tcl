@@ -15,21 +15,16 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $reports/grt_before_repair.rpt
 report_worst_slack -min -digits 3 >> $reports/grt_before_repair.rpt
 
-# Repair, then route what the repair changed. The second round repairs what those routes showed:
-# a cell that the repair adds is timed on a straight wire, and its route may have to go round a
-# macro.
-foreach round {1 2} {
-    if {$round == 2} { estimate_parasitics -global_routing }
-    repair_design -cap_margin $cap_margin -slew_margin $slew_margin
-    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
-    buffer_bare_ports $port_buffer {clk pix_clk}
-    hold_port_buffers {clk pix_clk}
-    detailed_placement
-    check_placement -verbose
-    set trunk_nets [clock_trunk_nets {clk pix_clk}]
-    if {[info exists ::env(TRUNK_LAYERS_HOOK)]} { source $::env(TRUNK_LAYERS_HOOK) }
-    global_route -congestion_report_file $reports/congestion.rpt -verbose
-}
+# Repair, then route what the repair changed
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+buffer_bare_ports $port_buffer {clk pix_clk}
+hold_port_buffers {clk pix_clk}
+detailed_placement
+check_placement -verbose
+set trunk_nets [clock_trunk_nets {clk pix_clk}]
+if {[info exists ::env(TRUNK_LAYERS_HOOK)]} { source $::env(TRUNK_LAYERS_HOOK) }
+global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $reports/grt_wns.rpt

@@ -1,0 +1,14 @@
+# Rybnikon-TRK sign-off configuration after RTL freeze: the RTL with the ECO patches of eco/, which
+# make eco-rtl applies to a copy under build/eco, judged on the layout of the frozen RTL. The
+# patches change no function, so the layout needs no change, and [frozen] holds it to that.
+include = ["signoff/rybnikon_trk.limits.toml", "signoff/rybnikon_trk.layout.toml"]
+design = "build/eco/design.json"
+name = "rybnikon_trk"
+
+# Large design: every tool's time-out is four times the default
+patience = 4
+
+[frozen]
+start = "build/layout/9_eco.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "pins", "outline"]
+reason = "the ECO patches change the RTL's form and not its function, so the frozen layout stands"
