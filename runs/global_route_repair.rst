@@ -30,12 +30,12 @@ channels (mean y 517, 1,771 and 1,793 um).
 Fix
 ---
 
-The global-route stage now repairs twice: after the first repair and route, it estimates from the
+The global-route stage was changed to repair twice: after the first repair and route, it estimates from the
 new routes and repairs again, then routes once more. A wire that the first round misjudged is
 then sized on its real route before detailed routing. The trunk ECO was changed at the same time,
 because the new layout left one trunk piece of 2.23 um on Metal3 beside the spine after the ECO
-had moved its cell two sites (0.96 um). The ECO now moves such a cell eight sites, away from the
-piece.
+had moved its cell two sites (0.96 um). The ECO then moved such a cell eight sites, away from the
+piece. Both changes were later taken out again (see the last section).
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,46 @@ piece.
      - 6,218,167
 
 The second round still leaves -1.158 ns on the global routes, all of it in the same pair, which the
-repair on extracted wires then closes. The placement of pair 2's read registers above
-``u_bank_4`` is the cause underneath, and the flow does nothing about it yet: a region for each
-pair's read registers in its banks' channel would remove it. The sign-off figures of this layout
-are in the whole sign-off record.
+repair on extracted wires then closes in the flow's own figures.
+
+Sign-off, and what was kept
+---------------------------
+
+The whole sign-off of commit 989f649, which carries both changes, was started from a clean clone
+and stopped after 38 minutes, once its ``slack`` check had failed::
+
+    FAIL  slack        38 of 39 items passed, 1193 s
+            fail setup/func/slow_1p08V_125C: -0.21924 ns (at least 0), u_bank_5.u_mem/A_DOUT[2] to u_fetch.g_pair[2].u_pair.read_odd[2]$_DFFE_PP0P_/D; 11 of 54268 endpoints miss, by 1.032 ns in all
+
+The path is the same one: ``u_bank_5`` reads in 7.73 ns, and an ``sg13g2_inv_16`` drives 484 fF of
+wire round ``u_bank_4`` to the pair's registers. The flow read +0.211 ns there because its
+extraction takes a tenth of the kit's via resistance (``runs/clock_insertion.rst``). Two further
+runs on that layout did not close it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - B
+     - the finishing stage and the ECO take the kit's via resistance before their repair
+     - flow setup -0.152 ns on nominal capacitance: the repair on extracted wires cannot mend a
+       register placed round a macro
+   * - A
+     - the kit's via resistance in every stage, then a region for each pair's read registers over
+       its banks' channel, then a region over its banks' quarter of the core, then a move of read
+       registers found behind their bank into the channel after global placement
+     - global route -1.624 ns with the via resistance alone; global routing failed with 33,056
+       tracks of overflow with the channel regions; placement stopped with the quarter regions,
+       because the placer closes a region to every other cell (``GPL-9040``); placed setup
+       -0.315 ns with the move, on a reset path of the template unit that the new placement
+       lengthened. None was routed to the end
+
+The row base change itself changes no function. So the flow and the RTL were returned to their
+frozen form, which rebuilds the layout of commit e4d35a8 that the earlier whole sign-off passed on
+timing, and the row base change became an ECO patch (``eco/trk_fetch_rowbase.patch``), judged by
+its own sign-off configuration on that layout (design review, Changes after RTL freeze). The two
+flow changes of this record are not in the flow. What remains to be done is the placement of pair
+2's read registers, should the netlist change again: the placer times them on straight wires and
+puts them behind ``u_bank_4``.

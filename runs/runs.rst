@@ -190,6 +190,30 @@ router's count. Area is the flow's design area, macros included and fill left ou
      - 0
      - 6,218,167
      - `Global-route repair in two rounds <global_route_repair.rst>`_
+   * - whole sign-off of 989f649 (clean clone), stopped after its ``slack`` check failed
+     - 989f649
+     - -0.219 / -1.032 (sign-off); +0.211 (flow)
+     - not reached
+     - 2,134
+     - 0
+     - 6,218,167
+     - `Global-route repair in two rounds <global_route_repair.rst>`_
+   * - B: kit via resistance in the finishing stage and the ECO
+     - scratch
+     - -0.152 / -0.579
+     - +0.084
+     - as 989f649
+     - not kept
+     - not kept
+     - `Global-route repair in two rounds <global_route_repair.rst>`_
+   * - A: kit via resistance in every stage, with pair read-register regions or moves
+     - scratch
+     - global route -1.624; then not routed (overflow 33,056; placement stopped; placed -0.315)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - `Global-route repair in two rounds <global_route_repair.rst>`_
    * - C2, D1, D2, D3: clock tree trials on f18881b
      - scratch
      - C2 routed, the rest stopped at the tree or at global route
