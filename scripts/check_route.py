@@ -8,9 +8,20 @@ import sys
 import tomllib
 
 reports, pending, config = sys.argv[1], sys.argv[2], sys.argv[3]
-with open(config, "rb") as handle:
-    unread = [name for entry in tomllib.load(handle).get("allow", [])
-              if entry["what"] == "unread_input" for name in entry["names"]]
+
+
+def allowed(path):
+    # [[allow]] entries of a sign-off configuration and of the files that it includes
+    with open(path, "rb") as handle:
+        data = tomllib.load(handle)
+    included = data.get("include", [])
+    entries = list(data.get("allow", []))
+    for name in [included] if isinstance(included, str) else included:
+        entries += allowed(name)
+    return entries
+
+
+unread = [name for entry in allowed(config) if entry["what"] == "unread_input" for name in entry["names"]]
 rows = [line.split()[0] for line in open(pending) if line.strip() and not line.startswith("#")]
 
 
