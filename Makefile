@@ -22,7 +22,7 @@ FLOW_CORNERS := $(FLOW_BASE) flow/open_corners.tcl $(LAYOUT_TOOL_INPUTS)
 FLOORPLAN_INPUTS := $(FLOW_BASE) flow/floorplan.tcl flow/macros.tcl flow/tracks.tcl flow/pins.tcl \
     flow/scan_swap.tcl flow/power.tcl
 
-.PHONY: all synth floorplan place cts route check-route equivalence-routed gds handoff scan-check xreset xreset-routed clock-check rule-check signoff-run eco-rtl check-floorplan early equivalence signoff-front signoff picture versions test clean
+.PHONY: all synth floorplan place cts route check-route equivalence-routed gds handoff scan-check xreset xreset-routed clock-check rule-check signoff-run eco-rtl release check-floorplan early equivalence signoff-front signoff picture versions test clean
 
 all: place
 
@@ -150,12 +150,15 @@ eco-rtl:
 	python3 -c 'import json, sys; d = json.load(open("design.json")); d["files"] = ["$(ECO_DIR)/" + f for f in d["files"]]; json.dump(d, open("$(ECO_DIR)/design.json", "w"), indent=2)'
 	@echo "eco-rtl: $$(ls eco/*.patch | wc -l) patch(es) applied in $(ECO_DIR)/rtl"
 
-# The whole sign-off judges the ECO's configuration; four jobs keep it within the machine's memory.
-# SIGNOFF_FLAGS=--release applies the release bars to the same run.
+# The whole sign-off judges the ECO's configuration; four jobs keep it within the machine's memory
 SIGNOFF_JOBS ?= 4
-SIGNOFF_FLAGS ?=
 signoff-run: gds eco-rtl
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS)
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record
+
+# The release bars on the same build. A release run compares its figures with runs/signoff.csv and
+# cannot write it, so it runs after a whole run with --record.
+release: gds eco-rtl
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff_release
 
 signoff:
 	@passed=0; failed=0; \
