@@ -134,8 +134,21 @@ use with the other two runs beside it. 2,131 of the 83,214 compare points (2.6 %
 but rest on the check's random runs; the rest are proved. The area recovery named as attempt c
 was not needed and was not made.
 
+How the change is carried
+-------------------------
+
+A layout rebuilt from the changed RTL missed setup at sign-off by 0.219 ns, on read registers that
+the placer put behind an SRAM (``runs/global_route_repair.rst``). Since the change moves no
+function, it is carried as an ECO instead: the frozen RTL and flow rebuild the layout that the
+earlier whole sign-off judged (the DEF is the same, byte for byte), ``make eco-rtl`` applies
+``eco/trk_fetch_rowbase.patch`` to a copy of the RTL under ``build/eco``, and the configuration
+``signoff/rybnikon_trk_eco.toml`` judges that copy on the frozen layout, with a ``[frozen]`` table
+that holds the layout unchanged. The run above is exactly that comparison. The frozen RTL itself
+still cannot be read to gates on this machine, so the configuration of the frozen RTL alone
+(``signoff/rybnikon_trk.toml``) is used only for the checks that CI runs.
+
 What the whole sign-off needs
 -----------------------------
 
-With the fix, the ``rtl`` check needs about 5 GiB, and the whole sign-off fits the 47 GiB machine
-without swap. The figures of the whole run are in ``runs/signoff_final.rst``.
+With the patched RTL, the ``rtl`` check needs about 5 GiB, and the whole sign-off fits the 47 GiB
+machine without swap.

@@ -1,10 +1,5 @@
 # Rybnikon-TRK layout, modes, ports and exceptions, shared by the sign-off configurations
 
-[files]
-synth = "build/synth/rybnikon_trk.v"
-def = "build/layout/9_eco.def"
-gds = "build/layout/rybnikon_trk.gds"
-
 # Functional mode first, then scan shift
 [[mode]]
 name = "func"

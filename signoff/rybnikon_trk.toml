@@ -4,3 +4,8 @@ design = "design.json"
 
 # Large design: every tool's time-out is four times the default
 patience = 4
+
+[files]
+synth = "build/synth/rybnikon_trk.v"
+def = "build/layout/9_eco.def"
+gds = "build/layout/rybnikon_trk.gds"

@@ -1,12 +1,18 @@
 # Rybnikon-TRK sign-off configuration after RTL freeze: the RTL with the ECO patches of eco/, which
 # make eco-rtl applies to a copy under build/eco, judged on the layout of the frozen RTL. The
-# patches change no function, so the layout needs no change, and [frozen] holds it to that.
+# patches change no function, so the layout needs no change, and the frozen table holds it to that.
 include = ["signoff/rybnikon_trk.limits.toml", "signoff/rybnikon_trk.layout.toml"]
 design = "build/eco/design.json"
 name = "rybnikon_trk"
 
 # Large design: every tool's time-out is four times the default
 patience = 4
+
+# The ECO's layout is a copy of the frozen one, which make eco-rtl takes
+[files]
+synth = "build/synth/rybnikon_trk.v"
+def = "build/eco/rybnikon_trk.def"
+gds = "build/layout/rybnikon_trk.gds"
 
 [frozen]
 start = "build/layout/9_eco.def"
