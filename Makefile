@@ -138,15 +138,14 @@ rule-check: route
 # The whole sign-off from a clean checkout: layout to GDS, the sign-off command, then the own checks.
 # Each step runs even after one fails, and the count of both ends it.
 SIGNOFF_STEPS := gds handoff signoff-run equivalence-routed scan-check xreset xreset-routed clock-check rule-check check-route
-# RTL after freeze: the patches of eco/ applied to a copy of the frozen RTL, a design file that
-# names the copy, and the ECO's layout for its sign-off configuration. The patches change no
-# function, so that layout is the frozen one, copied.
+# RTL after freeze: the patches of eco/ applied to a copy of the frozen RTL, and a design file that
+# names the copy, for the ECO's sign-off configuration. The patches change no function, so the
+# frozen layout stands as the ECO's.
 ECO_DIR := $(BUILD)/eco
 ECO_CONFIG := signoff/rybnikon_trk_eco.toml
-eco-rtl: route
+eco-rtl:
 	rm -rf $(ECO_DIR)/rtl
 	mkdir -p $(ECO_DIR)
-	cp $(FINAL).def $(ECO_DIR)/rybnikon_trk.def
 	cp -r rtl $(ECO_DIR)/rtl
 	for patch in eco/*.patch; do patch -d $(ECO_DIR) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 -c 'import json, sys; d = json.load(open("design.json")); d["files"] = ["$(ECO_DIR)/" + f for f in d["files"]]; json.dump(d, open("$(ECO_DIR)/design.json", "w"), indent=2)'

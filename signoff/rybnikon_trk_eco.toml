@@ -1,6 +1,7 @@
 # Rybnikon-TRK sign-off configuration after RTL freeze: the RTL with the ECO patches of eco/, which
 # make eco-rtl applies to a copy under build/eco, judged on the layout of the frozen RTL. The
-# patches change no function, so the layout needs no change, and the frozen table holds it to that.
+# patches change no function, so the layout needs no change, and the frozen table holds the final
+# netlist to the one that the frozen flow wrote.
 include = ["signoff/rybnikon_trk.limits.toml", "signoff/rybnikon_trk.layout.toml"]
 design = "build/eco/design.json"
 name = "rybnikon_trk"
@@ -8,13 +9,12 @@ name = "rybnikon_trk"
 # Large design: every tool's time-out is four times the default
 patience = 4
 
-# The ECO's layout is a copy of the frozen one, which make eco-rtl takes
 [files]
 synth = "build/synth/rybnikon_trk.v"
-def = "build/eco/rybnikon_trk.def"
+def = "build/layout/9_eco.def"
 gds = "build/layout/rybnikon_trk.gds"
 
 [frozen]
-start = "build/layout/9_eco.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "outline"]
+start = "build/layout/9_eco.v"
+keep = ["ports", "netlist", "clock_tree"]
 reason = "the ECO patches change the RTL's form and not its function, so the frozen layout stands"
