@@ -5,7 +5,8 @@ Rybnikon-TRK is delivered as one hard block, ``rybnikon_trk``, of 3977.28 x 2203
 chip's top level. These notes say what the chip must provide and what it may use. The ports and
 protocols are in the Rybnikon-TRK interface document, and the floorplan and clocking in the
 Rybnikon-TRK plan. Figures below name the run that gave them; "the whole sign-off" is the run of
-``make signoff`` recorded in ``runs/signoff_final.rst``.
+``make signoff`` recorded in ``runs/signoff_final.rst``. The release run of commit e6a4c38 judged
+the same layout, byte for byte, with the same figures (``runs/signoff_release.rst``).
 
 Views
 -----

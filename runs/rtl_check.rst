@@ -152,3 +152,8 @@ What the whole sign-off needs
 
 With the patched RTL, the ``rtl`` check needs about 5 GiB, and the whole sign-off fits the 47 GiB
 machine without swap.
+
+In the release run of commit e6a4c38 (``runs/signoff_release.rst``), on the same netlist and the
+same patched RTL, the check failed instead: it read the RTL a second time with optimisation, and in
+that reading 1,727 RTL and 1,722 netlist registers had no partner and 987 next states differed.
+Why the check took that reading in the release run and not in the run above is not yet known.

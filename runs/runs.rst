@@ -222,12 +222,21 @@ router's count. Area is the flow's design area, macros included and fill left ou
      - not kept
      - not kept
      - `Clock insertion <clock_insertion.rst>`_ (second round; C2 3.172 ns at the latest register)
+   * - release run (``signoff run ... --release``), clean clone
+     - e6a4c38
+     - +0.060 / 0 (sign-off); +0.159 (flow)
+     - +0.051 (sign-off); +0.089 (flow)
+     - as e4d35a8 (same DEF)
+     - 0
+     - 6,201,682
+     - `Release run of the final build <signoff_release.rst>`_: SIGNOFF FAIL, 29 passed; mutants and rtl failed
 
 A CI rehearsal of commit 4b9da8f in a fresh clone with an empty HOME ran ``make test`` with its
 eight steps in 29 min 30 s: 8 passed, 0 failed (mutants open under their pending row, 20 of 30),
 with the same final slack as the table's last row. A second rehearsal, of commit a206881 with the
 trunk ECO's cell moves, passed 8 of 8 in 30 min 24 s. A third, of commit d508ae3 with the new
 bench cases and the hand-off changes, passed 8 of 8 in 26 min 19 s beside the own scripts of the
-whole sign-off (mutants open under their row, 21 of 30).
+whole sign-off (mutants open under their row, 21 of 30). Two more, of commits a28b84f and e6a4c38
+with the ECO configuration, passed 8 of 8 in 33 and 32 minutes beside the release run.
 
 Area and cell counts of the routed layouts are in the whole sign-off record.
