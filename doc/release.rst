@@ -93,8 +93,9 @@ Open items
        have no test yet (``runs/mutants_third.rst``)
    * - ``rtl``, under the release bars
      - 987 of 25,172 register next states differ; 1,727 RTL and 1,722 netlist registers unpaired
-     - after a second, optimised read of the RTL; without the release bars the check passed every
-       item on the same netlist (``runs/signoff_release.rst``); not yet explained
+     - after a second, optimised read of the RTL; without the release bars the check passes 7 of 7
+       items on the same build, with 2,131 of 83,214 points on random cycles, which the release bars
+       seem to refuse (``runs/signoff_release.rst``)
    * - clock insertion (own script)
      - 3.207 ns against 3.0 at the slow corner; skew 0.593 ns against 0.6
      - the template's 80 row clock gates drive registers across the whole core, and the tree

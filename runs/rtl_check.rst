@@ -156,4 +156,7 @@ machine without swap.
 In the release run of commit e6a4c38 (``runs/signoff_release.rst``), on the same netlist and the
 same patched RTL, the check failed instead: it read the RTL a second time with optimisation, and in
 that reading 1,727 RTL and 1,722 netlist registers had no partner and 987 next states differed.
-Why the check took that reading in the release run and not in the run above is not yet known.
+Run alone afterwards in the same clone with the ECO configuration and without the release bars, it
+passed 7 of 7 items again in 1,466 s, with the same 2,131 points on random cycles. The release bars
+are the only difference; that they refuse points resting on random cycles is our reading, not yet
+confirmed.

@@ -45,15 +45,22 @@ Failures
 ``mutants`` is open under its row, 21 of 30 with a ceiling of 24 for this draw
 (``runs/mutants_third.rst``), and a release fails any open item.
 
-``rtl`` passed every item in a run without the release bars on the same netlist and the same
-patched RTL (``runs/rtl_check.rst``: 7 of 7 items, 2,131 of 83,214 points resting on random
-cycles). In the release run the check read the RTL a second time, in a form that the first did not
+``rtl`` passes every item without the release bars on the same netlist and the same patched RTL.
+After the release run, the check ran alone in the same clone with the ECO configuration::
+
+    signoff run signoff/rybnikon_trk_eco.toml --only rtl -j 4 --out build/rtl_eco
+
+    PASS  rtl          7 of 7 items passed, 1466 s
+            note: not a full proof: 2131 of 83214 compare points rest on 20000 random cycles (u_fetch.ahead_allowed, u_fetch.it_bx[0], u_fetch.it_bx[10] and 2128 more)
+
+as in the earlier run of ``runs/rtl_check.rst``. In the release run the check read the RTL a second time, in a form that the first did not
 use (``read_slang-optimised``: ``synth -run coarse:fine`` and ``opt -full`` in place of the plain
 mapping), and in that reading 1,727 registers of the RTL and 1,722 of the netlist found no partner,
 for example the band writer's ``done_valid`` against ``done_band`` and the template unit's
-``row_count``. The next states of 987 registers then differ, through those unpaired registers. We
-did not find out in this run why the check took the second reading here and not in the first run,
-nor tried ``[[retimed]]`` entries for the modules concerned, which the routed equivalence job
+``row_count``. The next states of 987 registers then differ, through those unpaired registers. The two runs differ only in the release bars, so the likely reading is that
+a release does not accept the 2,131 points that rest on random cycles and makes the check try the
+optimised reading to prove them, which then loses the register names. We did not confirm that,
+nor try ``[[retimed]]`` entries for the modules concerned, which the routed equivalence job
 (``make equivalence-routed``: EQUIVALENT, in the same clone) would support. The check has no row in
 ``signoff/pending``, since a row would fail the ordinary run, where nothing fails under it.
 

@@ -80,10 +80,10 @@ Open, each in `signoff/pending` with its figure:
   the draw allows at most 24, and three have no test yet (`runs/mutants_third.rst`).
 - `rtl` under the release bars: 987 of 25,172 registers' next states differ, and 1,727 RTL and
   1,722 netlist registers have no partner, after the check read the RTL a second time with
-  optimisation. The same check without the release bars, on the same netlist and patched RTL, passed
-  every item with 2,131 of 83,214 points resting on random cycles. The cause is not yet found, so
-  it has no row in `signoff/pending`, where a row would fail the ordinary run as empty
-  (`runs/signoff_release.rst`).
+  optimisation. The same check without the release bars, in the same clone and configuration,
+  passed 7 of 7 items in 24 minutes with 2,131 of 83,214 points resting on random cycles, so the
+  release bars seem to refuse those points; that is not yet confirmed. It has no row in
+  `signoff/pending`, where a row would fail the ordinary run as empty (`runs/signoff_release.rst`).
 - clock insertion: 3.207 ns at the slow corner against 3.0. The template's 80 row clock gates drive
   registers across the whole core, and the tree builder puts nine or more buffers between the
   trunk's end and a register; six attempts are recorded in `runs/clock_insertion.rst`.
