@@ -65,7 +65,8 @@ _pyramids = {}
 
 
 def scene_pyramid(scene, k):
-    key = (scene["seed_a"], scene["seed_b"], scene["mx"], scene["my"], scene["flat_box"], k)
+    key = (scene["seed_a"], scene["seed_b"], scene["mx"], scene["my"], scene["flat_box"],
+           scene["dots"], k)
     if key not in _pyramids:
         _pyramids[key] = model.pyramid(trk_image.scene_image(scene, k))
     return _pyramids[key]
@@ -451,7 +452,7 @@ def header_words(run, events, expectations):
         scene["seed_a"] | (scene["seed_b"] << 32),
         (scene["mx"] & 0xFFFF) | ((scene["my"] & 0xFFFF) << 16) | (x0 << 32) | (x1 << 48),
         y0 | (y1 << 16) | (run.line_clocks << 32) | (run.frame_lines << 48),
-        run.frames | (full_first << 16) | (full_last << 32),
+        run.frames | (full_first << 16) | (full_last << 32) | (int(scene["dots"]) << 48),
         withhold | (int(run.junk) << 24) | (int(run.early) << 25) | (cut << 26),
         run.ready[0] | (run.ready[1] << 32),
         (events // 2) | (expectations << 32),
@@ -481,10 +482,10 @@ def write_or_compare(path, text, compare):
 
 # Helpers for building runs
 
-def scene_for(name, mx, my, flat_box=(0, 0, 0, 0)):
+def scene_for(name, mx, my, flat_box=(0, 0, 0, 0), dots=False):
     seed = zlib.crc32(name.encode())
     return trk_image.scene_parameters(seed, zlib.crc32(name.encode()[::-1]) ^ 0x5A5A5A5A,
-                                      mx, my, flat_box)
+                                      mx, my, flat_box, dots)
 
 
 def spread(first, last, count):
@@ -617,7 +618,7 @@ def build_converge():
 
 def build_statuses():
     flat_box = (520, 610, 0, 70)
-    run = Run("statuses", scene_for("statuses", 40, 150, flat_box), withhold=(0, 40, 0))
+    run = Run("statuses", scene_for("statuses", 40, 150, flat_box, dots=True), withhold=(0, 40, 0))
     rng = random.Random("statuses")
     motion = (run.scene["mx"], run.scene["my"])
 
@@ -646,11 +647,16 @@ def build_statuses():
               (25, (20500, drift_u[1]), (20500 + motion[0], drift_u[1] - 100)),
               (26, (28500, steady_y), (28500 + motion[0] + 2, steady_y + motion[1] - 3))]
 
+    # Two tracks among the dots of the flat box, where G is regular but so small that the
+    # solve shifts by k + s - 1 <= 12. They run after the threshold has dropped to 1 and
+    # solve for a negative dy there, which covers the sign test of the y overflow flag.
+    dotted = [(16, (37876, 3608), (37913, 3759)), (17, (34199, 1763), (34236, 1908))]
+
     first = ok + low_texture + border + far + drift + steady + drift_group + missing
-    run.full = needed_lines([(u, v) for _, u, v in first + rejected])
+    run.full = needed_lines([(u, v) for _, u, v in first + rejected + dotted])
 
     start = (0, 0, 0)
-    start_tracks(run, start, first + rejected)
+    start_tracks(run, start, first + rejected + dotted)
     request_tracks(run, start, first)
     word = model.request_word
     run.request(start, word(model.TRACK, ok[0][2][0], ok[0][2][1], 0, 0))
@@ -658,8 +664,8 @@ def build_statuses():
     run.request(start, word(model.TRACK, 9000, 1200, 20, 0))
     run.request(start, word(model.RESERVED, 7777, 1111, 21, 0))
     run.request(start, word(model.TRACK, 8000, 1100, 22, 10))
-    run.request(start, model.configuration_word(limit=15, rejection=0))
-    request_tracks(run, start, rejected)
+    run.request(start, model.configuration_word(limit=15, rejection=0, texture=1))
+    request_tracks(run, start, rejected + dotted)
     # The result port is held from before the tracks on row 24 end until after the steady ones
     # have ended, so that ended tracks of both kinds wait in their slots together.
     run.hold((0, 52, 400), 1600)
@@ -684,7 +690,18 @@ def build_statuses():
         require(run, held == {23: model.OK, 24: model.OUT_OF_BAND, 25: model.OUT_OF_BAND,
                               26: model.OK}, "tracks 23 and 26 must be OK, 24 and 25 OUT_OF_BAND")
         converged(run, [item for item in tracked(expectations) if item["job"]["id"] < 6])
-        return "every status 0 to 10"
+        small = []
+        for item in tracked(expectations):
+            job = item["job"]
+            if job["id"] not in (16, 17):
+                continue
+            trace = traces[job["id"], job["frame"], job["tb"]]
+            small += [record["level"] for part in ("forward", "backward")
+                      for record in trace.get(part, []) if "setup" in record
+                      and record["setup"]["k"] + record["setup"]["s"] <= 13
+                      and any(-255 < dy < 0 for _, dy, _ in record["iterates"])]
+        require(run, small, "no dotted track solves for a negative dy at a shift of 12 or less")
+        return "every status 0 to 10, %d dotted levels with a small shift and dy < 0" % len(small)
     return run, check
 
 

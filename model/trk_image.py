@@ -5,12 +5,18 @@ import numpy as np
 MASK32 = 0xFFFFFFFF
 IMAGE_WIDTH = 640
 IMAGE_HEIGHT = 480
+# Noise level above which a pixel of the flat box is a dot
+DOT_LEVEL = 200
 
 
-def scene_parameters(seed_a, seed_b, mx=0, my=0, flat_box=(0, 0, 0, 0)):
-    """flat_box is (x0, x1, y0, y1) in scene pixels; x0 = x1 means no flat box."""
+def scene_parameters(seed_a, seed_b, mx=0, my=0, flat_box=(0, 0, 0, 0), dots=False):
+    """flat_box is (x0, x1, y0, y1) in scene pixels; x0 = x1 means no flat box.
+
+    The box is grey 128. With dots it has sparse pixels of 129, so that windows in it have a
+    small but regular G.
+    """
     return {"seed_a": seed_a & MASK32, "seed_b": seed_b & MASK32, "mx": mx, "my": my,
-            "flat_box": tuple(flat_box)}
+            "flat_box": tuple(flat_box), "dots": bool(dots)}
 
 
 # Scalar reference
@@ -50,7 +56,7 @@ def scene_pixel(params, k, x, y):
     X = 64 * x - k * params["mx"]
     Y = 64 * y - k * params["my"]
     if in_flat_box(params, X, Y):
-        return 128
+        return 128 + int(params["dots"] and noise(params["seed_a"], 2, X, Y) >= DOT_LEVEL)
     return (3 * noise(params["seed_a"], 4, X, Y) + noise(params["seed_b"], 2, X, Y)) >> 2
 
 
@@ -97,5 +103,8 @@ def scene_image(params, k):
              + _noise_array(params["seed_b"], 2, X, Y)) >> 2
     x0, x1, y0, y1 = params["flat_box"]
     flat = ((X >> 6) >= x0) & ((X >> 6) < x1) & ((Y >> 6) >= y0) & ((Y >> 6) < y1)
-    image = np.where(flat, 128, image)
+    level = 128
+    if params["dots"]:
+        level = 128 + (_noise_array(params["seed_a"], 2, X, Y) >= DOT_LEVEL)
+    image = np.where(flat, level, image)
     return image.astype(np.uint8)

@@ -6,6 +6,8 @@ package rybnikon_scene_pkg;
   localparam int WIDTH = 640;
   localparam int HEIGHT = 480;
   localparam int LEVELS = 3;
+  // noise level above which a pixel of a dotted flat box is 129
+  localparam int DOT_LEVEL = 200;
 
   typedef struct {
     int unsigned seed_a;
@@ -16,6 +18,7 @@ package rybnikon_scene_pkg;
     int          flat_x1;
     int          flat_y0;
     int          flat_y1;
+    bit          dots;
   } scene_t;
 
   function automatic int unsigned mix32(int unsigned value);
@@ -59,7 +62,7 @@ package rybnikon_scene_pkg;
     py = 64 * y - image * scene.motion_y;
     if ((px >>> 6) >= scene.flat_x0 && (px >>> 6) < scene.flat_x1 &&
         (py >>> 6) >= scene.flat_y0 && (py >>> 6) < scene.flat_y1)
-      return 128;
+      return (scene.dots && noise(scene.seed_a, 2, px, py) >= DOT_LEVEL) ? 129 : 128;
     return (3 * noise(scene.seed_a, 4, px, py) + noise(scene.seed_b, 2, px, py)) >> 2;
   endfunction
 

@@ -248,6 +248,7 @@ module rybnikon_trk_tb;
     frames = int'(stim[4][7:0]);
     full_first = int'(stim[4][31:16]);
     full_last = int'(stim[4][47:32]);
+    scene.dots = stim[4][48];
     withhold = stim[5][0];
     withhold_level = int'(stim[5][2:1]);
     withhold_row = int'(stim[5][12:4]);
