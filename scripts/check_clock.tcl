@@ -67,6 +67,10 @@ if {$spef ne ""} {
 }
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# Insertion and skew are the tree's own delays, as sign-off's clock arrivals give them. The
+# constraints' OCV derates belong to the setup and hold checks, so they are taken out here.
+unset_timing_derate
 sta::find_timing_cmd 1
 
 # Clock network from each port, through tree buffers, inverters and clock gates
