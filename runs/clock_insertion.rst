@@ -182,3 +182,48 @@ template row registers in fewer regions (a region per template slot beside the f
 reads it), so that a gate's copies need no core-wide fan-in; and wider clock wires once a valid
 width rule is written. The trunk route to the core's centre is near its floor and is not the
 place to look.
+
+Third round
+-----------
+
+**What the script measures.** The clock script read each register's late arrival with the
+constraints' 5 % OCV derate on every clock cell and wire, so its insertion was 1.05 times the
+tree's delay. Sign-off's own clock arrivals leave the derate out: its port-skew item gives
+``u_fetch.u_template.u_slots.g_slot[4].g_row[1].g_full.full[56]`` at 3.003 ns at the slow corner,
+where the script gave 3.18 with the derate and 3.031 without it. Insertion and skew describe the
+tree, and the derate belongs to the setup and hold checks, so from commit 0b0a275 the script takes
+the derates out (``unset_timing_derate``). On the final layout the slow corner then reads 3.054 ns
+of insertion and 0.565 ns of skew, still 0.054 ns over the limit. Only 24 registers lie above
+3.0 ns, 193 above 2.95 and 1,506 above 2.9, and every one above 2.95 sits behind a template row
+gate.
+
+**Run E, stronger buffers on the late branches.** An ECO script on the final database
+(``runs/clock_insertion_e.patch``, ``flow/eco_clock.tcl`` there) extracts with the kit's via
+resistance and sign-off's capacitance factors, finds the registers later than 2.93 ns, and makes
+every ``sg13g2_buf_4`` and ``sg13g2_buf_8`` on their clock paths a ``sg13g2_buf_16``. 497 registers
+gave 449 buffers. With every other cell locked, legalisation moved 254 of them over 12 rows, one by
+489 um, and slack fell to -0.222 ns setup and -0.155 ns hold; so the final version lets neighbours
+make room, and routes again the nets of every cell that moved (5,227 nets, no router violation).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final layout
+     - run E
+   * - slow insertion / skew, clock script without the derate (ns)
+     - 3.054 / 0.565
+     - 3.033 / 0.549
+   * - typical insertion (ns)
+     - 2.064
+     - 2.085
+   * - setup / hold slack, the ECO's own extraction (ns)
+     - -0.026 / +0.027
+     - -0.028 / +0.008
+
+The latest register became ``g_slot[1].g_row[1].g_full.full[13]`` at 3.033 ns, which read 3.009 ns
+before the ECO although its leaf buffer was among those made stronger: the larger input pins load
+the shared parents, and the moved leaves lengthen their wires. A stronger buffer takes 0.1 ns off
+its own stage but gives part of it back upstream, so sizing alone cannot remove the 0.054 ns. Run
+E was not adopted, and the whole sign-off judged the final layout's tree unchanged. What remains
+is the tree of our own described above, or gate copies placed in the regions of their registers.

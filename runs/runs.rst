@@ -230,6 +230,22 @@ router's count. Area is the flow's design area, macros included and fill left ou
      - 0
      - 6,201,682
      - `Release run of the final build <signoff_release.rst>`_: SIGNOFF FAIL, 29 passed; mutants and rtl failed
+   * - whole run (``make signoff``), clean clone
+     - 0b0a275
+     - +0.060 / 0 (sign-off)
+     - +0.051 (sign-off)
+     - as e4d35a8 (same DEF)
+     - 0
+     - 6,201,682
+     - `Whole sign-off of the ECO configuration <signoff_eco_whole.rst>`_: SIGNOFF FAIL, 28 passed; rtl failed, mutants open (22 of 30)
+   * - E: clock buffer ECO on the final database
+     - scratch
+     - -0.028 (ECO's own extraction; -0.026 before)
+     - +0.008 (ECO's own extraction; +0.027 before)
+     - 449 buffers resized, 5,227 nets routed again
+     - 0
+     - not kept
+     - `Clock insertion <clock_insertion.rst>`_ (third round; 3.054 to 3.033 ns, not adopted)
 
 A CI rehearsal of commit 4b9da8f in a fresh clone with an empty HOME ran ``make test`` with its
 eight steps in 29 min 30 s: 8 passed, 0 failed (mutants open under their pending row, 20 of 30),

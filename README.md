@@ -16,37 +16,37 @@ buffers in the west one, and the logic fills the centre. `doc/layout.png` is the
 
 ## Targets and results
 
-The design is **not signed off**. The release run of the sign-off (`make release`, that is
-`signoff run signoff/rybnikon_trk_eco.toml --release`, every group, both modes) on the build of
-commit e6a4c38 from a clean clone ended **SIGNOFF FAIL: 29 checks passed, `mutants` and `rtl` failed** (`runs/signoff_release.rst`). That build
-is the frozen RTL's layout, the same DEF byte for byte as the one that the whole sign-off of
-commit e4d35a8 judged (`runs/signoff_final.rst`), and the configuration judges the RTL with the
-ECO patch of `eco/` on it (see below). Of the project's own scripts, `make signoff` in the same
-clone (whose sign-off step stopped at once, because it had been given the release flag beside
-`--record`, which the command refuses) passed the GDS merge, the hand-off views, the routed equivalence, scan shift, reset from X
-three times, the rule check and the route check, and the clock script misses the insertion limit
-at the slow corner. Every figure below is from those runs unless the row says otherwise.
+The design is **not signed off**. The whole sign-off (`make signoff`, that is
+`signoff run signoff/rybnikon_trk_eco.toml --record`, every group, both modes, then the project's
+own scripts) of commit 0b0a275, from a clean clone and alone on the machine, ended **SIGNOFF FAIL:
+28 checks passed, `rtl` failed and `mutants` open** (`runs/signoff_eco_whole.rst`). Its layout is
+the frozen RTL's, the same DEF byte for byte as the one that the release run of e6a4c38 and the
+whole run of e4d35a8 judged, and the configuration judges the RTL with the ECO patch of `eco/` on
+it (see below). Of the project's own scripts, the same `make signoff` passed the GDS merge, the
+hand-off views, the routed equivalence, scan shift, reset from X three times, the rule check and
+the route check, and the clock script misses the insertion limit at the slow corner. Every figure
+below is from that run unless the row says otherwise.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup, slow corner | 9.259 ns, slack >= 0 | +0.060 ns, met in both modes at every corner (`slack` 39 of 39) | release run, e6a4c38 |
-| pixel clock, scan shift clock | 37.037 ns, 40 ns | met | release run, e6a4c38 |
-| hold, fast corner | >= 0 | +0.051 ns | release run, e6a4c38 |
-| port budgets | 3.7 ns in, 4.2 ns out (north); 18.5 ns (west) | `sdc`, `constrained`, `clocks` pass | release run, e6a4c38 |
-| insertion delay, core skew (own script) | <= 3.0 ns, <= 0.6 ns | **slow 3.207** / 0.593 ns; typical 2.167 / 0.396, fast 1.573 / 0.305 (each corner's hand-off SPEF with sign-off's capacitance factor) | `make signoff`, e6a4c38 clone; `runs/clock_insertion.rst` |
+| core clock, setup, slow corner | 9.259 ns, slack >= 0 | +0.060 ns, met in both modes at every corner (`slack` 39 of 39) | whole run, 0b0a275 |
+| pixel clock, scan shift clock | 37.037 ns, 40 ns | met | whole run, 0b0a275 |
+| hold, fast corner | >= 0 | +0.051 ns | whole run, 0b0a275 |
+| port budgets | 3.7 ns in, 4.2 ns out (north); 18.5 ns (west) | `sdc`, `constrained`, `clocks` pass | whole run, 0b0a275 |
+| insertion delay, core skew (own script) | <= 3.0 ns, <= 0.6 ns | **slow 3.054** / 0.565 ns; typical 2.064 / 0.377, fast 1.498 / 0.290 (each corner's hand-off SPEF with sign-off's capacitance factor, read without the 5 % OCV derate as sign-off's clock arrivals are; 3.207 ns with it) | `make signoff`, 0b0a275 clone; `runs/clock_insertion.rst` |
 | clock entry and trunk | southwest corner, trunk on Metal4 and Metal5 | pin at x = 35 um on the south edge, five trunk buffers along the south corridor and up the centre spine | `doc/integration.rst` |
-| manufacturability rules (own script) | zero violations | trunk layers 0, padding 0, reserved tracks 0 | `make rule-check`, e6a4c38 clone |
-| static IR drop | 3 % a rail | 0.44 % on VDD, 0.39 % on VSS, fed at 220 points a rail; power 116.6 mW on the dense run | release run, e6a4c38 |
-| DRC, LVS, antennas, router DRC | clean | `drc`, `lvs`, `antenna`, `routing` pass (kit's extra DRC rules and density left out) | release run, e6a4c38 |
-| electrical (slew, capacitance, fanout) | Liberty and SDC limits | `electrical` 19 of 19 | release run, e6a4c38 |
-| equivalence | netlist equals RTL | `equiv` passes; `rtl` against the RTL with the ECO patch **fails** under the release bars (987 of 25,172 register next states differ after a second, optimised read of the RTL), and passed every item without them on this netlist; own proof of the routed netlist against the frozen RTL: equivalent | release run and `make signoff`, e6a4c38; `runs/rtl_check.rst` |
-| scan shift, reset from X (own scripts) | every chain shifts; no unknown control output | 16 chains of 26,729 flops shift; reset from X passes on the RTL, synthesized and routed netlists | `make signoff`, e6a4c38 clone |
+| manufacturability rules (own script) | zero violations | trunk layers 0, padding 0, reserved tracks 0 | `make signoff`, 0b0a275 clone |
+| static IR drop | 3 % a rail | 0.44 % on the worst rail, fed at 220 points a rail; power 116.6 mW on the dense run | whole run, 0b0a275 |
+| DRC, LVS, antennas, router DRC | clean | `drc`, `lvs`, `antenna`, `routing` pass (kit's extra DRC rules and density left out) | whole run, 0b0a275 |
+| electrical (slew, capacitance, fanout) | Liberty and SDC limits | `electrical` 19 of 19 | whole run, 0b0a275 |
+| equivalence | netlist equals RTL | `equiv` passes; `rtl` against the RTL with the ECO patch **fails**: 126 of 26,963 register next states differ, all through 9 RTL registers (the row base table of fetch pair 5, among them) and 4 netlist registers (`u_fetch.row_slot[5]`) that it left without a partner; the same check on the same netlist passed every item in a run of its own, and failed under the release bars in the release run of e6a4c38; own proof of the routed netlist against the frozen RTL: equivalent | whole run and `make signoff`, 0b0a275; `runs/signoff_eco_whole.rst`, `runs/rtl_check.rst` |
+| scan shift, reset from X (own scripts) | every chain shifts; no unknown control output | 16 chains of 26,729 flops shift; reset from X passes on the RTL, synthesized and routed netlists | `make signoff`, 0b0a275 clone |
 | outline, utilization | rectangle, 60 % at start | 3977.28 x 2203.74 um (8.765 mm2), 60.0 % at the floorplan, frozen; `goals` pass | `runs/rtl_freeze.rst` |
 | size | about 100,000 cells, about 6 mm2 | 192,356 synthesized cells; the planned size is corrected in the plan | `runs/first_full_p2.rst` |
-| throughput, 64 tracks within sixteen lines | FIGURE dense_tracks 64 | 64 (bench run dense) | release run, e6a4c38 |
-| results bit for bit with the model | every run | 12 of 12 bench runs pass on the RTL; `gatesim` 24 of 24 | release run, e6a4c38 |
-| coverage | 90 % of lines and branches | `coverage` passes | release run, e6a4c38 |
-| mutants | 26 of 30, 14 of 20 in control | **21 of 30**; control passes | release run, e6a4c38 |
+| throughput, 64 tracks within sixteen lines | FIGURE dense_tracks 64 | 64 (bench run dense) | whole run, 0b0a275 |
+| results bit for bit with the model | every run | 12 of 12 bench runs pass on the RTL; `gatesim` 24 of 24 | whole run, 0b0a275 |
+| coverage | 90 % of lines and branches | `coverage` passes | whole run, 0b0a275 |
+| mutants | 26 of 30, 14 of 20 in control | **22 of 30**; control 18 of 20 passes | whole run, 0b0a275 |
 
 ## RTL after freeze
 
@@ -75,19 +75,25 @@ memory of the sign-off's `rtl` check, which now reads the RTL in 1.9 GiB and pas
 run of its own (`runs/rtl_check.rst`); CI through detailed routing with coverage; the release run of
 the final build.
 
-Open, each in `signoff/pending` with its figure:
-- `mutants`: 21 of 30 caught against 26; five survivors change nothing at the ports and one only timing, so
-  the draw allows at most 24, and three have no test yet (`runs/mutants_third.rst`).
-- `rtl` under the release bars: 987 of 25,172 registers' next states differ, and 1,727 RTL and
-  1,722 netlist registers have no partner, after the check read the RTL a second time with
-  optimisation. The same check without the release bars, in the same clone and configuration,
-  passed 7 of 7 items in 24 minutes with 2,131 of 83,214 points resting on random cycles, so the
-  release bars seem to refuse those points; that is not yet confirmed. It has no row in
-  `signoff/pending`, where a row would fail the ordinary run as empty (`runs/signoff_release.rst`).
-- clock insertion: 3.207 ns at the slow corner against 3.0. The template's 80 row clock gates drive
-  registers across the whole core, and the tree builder puts nine or more buffers between the
-  trunk's end and a register; six attempts are recorded in `runs/clock_insertion.rst`.
-- release 1.0 is made from this build with its verdict, **not signed off** (`doc/release.rst`).
+Open (mutants and the clock in `signoff/pending` with their figures):
+- `mutants`: 22 of 30 caught against 26. The dotted flat box of the `statuses` run now catches
+  survivor 1 (`runs/mutants_fourth.rst`). Five survivors change nothing at the ports and one only
+  timing, so the draw allows at most 24, and two (a template edge sample and a replay word into a
+  full queue) have no test yet (`runs/mutants_third.rst`).
+- `rtl`: failed in the whole run of 0b0a275, where it had passed every item in a run of its own on
+  the same netlist and ECO RTL (`runs/rtl_check.rst`). Synthesis recoded the row base table of pair
+  5 (3-bit `first` in the RTL) into the 4-bit `u_fetch.row_slot[5]`, and this time the check paired
+  neither, so 126 registers fed by them (bank addresses among them) differ. The next step is a
+  `[[retimed]]` entry for those registers, backed by the routed equivalence proof. It has no row in
+  `signoff/pending`: the row's reason would rest on a check whose pairing changes from run to run,
+  and a row under which the check then passes fails the run (`runs/signoff_eco_whole.rst`). Under
+  the release bars the check also fails (`runs/signoff_release.rst`).
+- clock insertion: 3.054 ns at the slow corner against 3.0 (3.207 with the 5 % derate, which the
+  script read until commit 0b0a275). The template's 80 row clock gates drive registers across the
+  whole core, and the tree builder puts nine or more buffers between the trunk's end and a
+  register; seven attempts are recorded in `runs/clock_insertion.rst`, the last an ECO that made
+  the late branches' buffers stronger and gained 0.021 ns.
+- release 1.0 was made from the build of e6a4c38 with its verdict, **not signed off** (`doc/release.rst`).
 
 Weaknesses found and not fixed: the flow's estimates carry the stock via resistance (2 ohm a cut
 against the kit's 20), so its slack reads about 0.1 ns better than sign-off's on this layout and
@@ -96,11 +102,10 @@ put them behind their SRAM, which the next change of the netlist must watch
 (`runs/global_route_repair.rst`); the timing models leave out the 5 % derates (`doc/handoff.rst`);
 global routing ends about 2,040 tracks over the adjusted capacity, almost all in the cell-free strips
 at the die's east and west edges (`runs/global_route_overflow.rst`); the bench's twelve runs take
-41 s alone against the 40 s that the sign-off asks; the cell count is nearly twice the first
+41 s alone against the 40 s that the sign-off asks (before the dotted box was added); the cell count is nearly twice the first
 estimate; short convergence runs at about 10.6 cycles an iteration; the equivalence job proves the
-netlists in settled mode; the whole run with `--record` of this configuration was not made, because a
-release run cannot record and the layout's figures stand in `runs/signoff.csv` from the whole run of
-e4d35a8.
+netlists in settled mode; the `statuses` run's new test of survivor 1 rests on two chosen tracks
+at texture threshold 1, and the bench's own time with it was not measured alone.
 
 ## Using the repository
 
