@@ -88,3 +88,7 @@ The bench ran beside the coverage builds with four jobs, so its 57 s is not comp
 46 s of the third run. The mutant check's own log for mutant 1 ends in ``BENCH FAIL`` on
 ``statuses`` with the two results above. The caught counts of both draws, the coverage
 percentages and the bench time on a quiet machine were not obtained and are left open.
+
+The whole sign-off of commit 0b0a275 then ran the check to its verdict on this bench: 22 of 30
+caught (bar 26) and 18 of 20 in control logic, with survivor 1 caught by ``statuses``
+(``runs/signoff_eco_whole.rst``).
