@@ -131,9 +131,10 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off's lock, design, bench, coverage and mutant checks on the frozen RTL, the flow
 at full size through detailed routing and the trunk ECO, the floorplan and route checks, the early
 sign-off, and equivalence of the synthesized and the routed netlist, and ends on a count of passed
-and failed steps. A rehearsal of commit e6a4c38 in a fresh clone with an empty HOME passed all
-eight steps in 32 minutes (mutants open under their row, 21 of 30), beside the release run; the
-commits after it change only documents, run records and the patches of a clock trial.
+and failed steps. A rehearsal of commit 0b0a275 (the new bench case and the clock script's
+change) in a fresh clone with an empty HOME passed all eight steps in 35 minutes (mutants open under
+their row), beside one sign-off run of the `rtl` check; the commits after it change only documents
+and run records.
 
 It needs the IHP SG13G2 kit in `$PDK_ROOT`, the tools listed in `tools/README.rst`, GNU patch, and
 the machine's `signoff` command, which is the project's sign-off. `make signoff` rebuilds to GDS and
