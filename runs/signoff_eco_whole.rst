@@ -91,3 +91,15 @@ Before and after
 
 ``record`` is not applicable on a run that writes the record: "16 figures were written to
 runs/signoff.csv, not compared".
+
+After the run
+-------------
+
+With a ``[[retimed]]`` entry for ``u_fetch.g_rowbase[5].u_rowbase.first`` added to the ECO
+configuration, ``signoff run signoff/rybnikon_trk_eco.toml --only rtl -j 1`` in the same clone
+(beside a CI rehearsal) passed::
+
+    PASS  rtl          7 of 7 items passed, 1823 s
+            note: not a full proof: 2131 of 83214 compare points rest on 20000 random cycles
+
+The entry is committed after the whole run, so no whole run has judged it yet.

@@ -18,3 +18,8 @@ gds = "build/layout/rybnikon_trk.gds"
 start = "build/layout/9_eco.v"
 keep = ["ports", "netlist", "clock_tree"]
 reason = "the ECO patches change the RTL's form and not its function, so the frozen layout stands"
+
+# Synthesis recodes pair 5's row base, so the check may leave it unpaired
+[[retimed]]
+registers = ["u_fetch.g_rowbase[5].u_rowbase.first"]
+reason = "synthesis recodes pair 5's 3-bit row base into the 4-bit u_fetch.row_slot[5]; the routed netlist is proved equal to the RTL by the project's equivalence job"

@@ -83,8 +83,9 @@ Open (mutants and the clock in `signoff/pending` with their figures):
 - `rtl`: failed in the whole run of 0b0a275, where it had passed every item in a run of its own on
   the same netlist and ECO RTL (`runs/rtl_check.rst`). Synthesis recoded the row base table of pair
   5 (3-bit `first` in the RTL) into the 4-bit `u_fetch.row_slot[5]`, and this time the check paired
-  neither, so 126 registers fed by them (bank addresses among them) differ. The next step is a
-  `[[retimed]]` entry for those registers, backed by the routed equivalence proof. It has no row in
+  neither, so 126 registers fed by them (bank addresses among them) differ. A `[[retimed]]` entry
+  for pair 5's row base, backed by the routed equivalence proof, was added after the run, and
+  `--only rtl` then passed 7 of 7 items; no whole run has judged it yet. It has no row in
   `signoff/pending`: the row's reason would rest on a check whose pairing changes from run to run,
   and a row under which the check then passes fails the run (`runs/signoff_eco_whole.rst`). Under
   the release bars the check also fails (`runs/signoff_release.rst`).
