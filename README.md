@@ -18,35 +18,35 @@ buffers in the west one, and the logic fills the centre. `doc/layout.png` is the
 
 The design is **not signed off**. The whole sign-off (`make signoff`, that is
 `signoff run signoff/rybnikon_trk_eco.toml --record`, every group, both modes, then the project's
-own scripts) of commit 0b0a275, from a clean clone and alone on the machine, ended **SIGNOFF FAIL:
-28 checks passed, `rtl` failed and `mutants` open** (`runs/signoff_eco_whole.rst`). Its layout is
-the frozen RTL's, the same DEF byte for byte as the one that the release run of e6a4c38 and the
-whole run of e4d35a8 judged, and the configuration judges the RTL with the ECO patch of `eco/` on
-it (see below). Of the project's own scripts, the same `make signoff` passed the GDS merge, the
-hand-off views, the routed equivalence, scan shift, reset from X three times, the rule check and
-the route check, and the clock script misses the insertion limit at the slow corner. Every figure
-below is from that run unless the row says otherwise.
+own scripts) of commit 8e7b61f, from a clean clone with the sign-off command alone on the machine,
+ended **SIGNOFF OPEN: 29 checks passed, `mutants` open** (`runs/signoff_eco_second.rst`). Its
+layout is the frozen RTL's, the same DEF byte for byte as the one that the release run of e6a4c38
+and the whole runs of e4d35a8 and 0b0a275 judged, and the configuration judges the RTL with the
+ECO patch of `eco/` on it (see below). Of the project's own scripts, the same `make signoff`
+passed the GDS merge, the hand-off views, the routed equivalence, scan shift, reset from X three
+times, the rule check and the route check, and the clock script misses the insertion limit at the
+slow corner. Every figure below is from that run unless the row says otherwise.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup, slow corner | 9.259 ns, slack >= 0 | +0.060 ns, met in both modes at every corner (`slack` 39 of 39) | whole run, 0b0a275 |
-| pixel clock, scan shift clock | 37.037 ns, 40 ns | met | whole run, 0b0a275 |
-| hold, fast corner | >= 0 | +0.051 ns | whole run, 0b0a275 |
-| port budgets | 3.7 ns in, 4.2 ns out (north); 18.5 ns (west) | `sdc`, `constrained`, `clocks` pass | whole run, 0b0a275 |
-| insertion delay, core skew (own script) | <= 3.0 ns, <= 0.6 ns | **slow 3.054** / 0.565 ns; typical 2.064 / 0.377, fast 1.498 / 0.290 (each corner's hand-off SPEF with sign-off's capacitance factor, read without the 5 % OCV derate as sign-off's clock arrivals are; 3.207 ns with it) | `make signoff`, 0b0a275 clone; `runs/clock_insertion.rst` |
+| core clock, setup, slow corner | 9.259 ns, slack >= 0 | +0.060 ns, met in both modes at every corner (`slack` 39 of 39) | whole run, 8e7b61f |
+| pixel clock, scan shift clock | 37.037 ns, 40 ns | met | whole run, 8e7b61f |
+| hold, fast corner | >= 0 | +0.051 ns | whole run, 8e7b61f |
+| port budgets | 3.7 ns in, 4.2 ns out (north); 18.5 ns (west) | `sdc`, `constrained`, `clocks` pass | whole run, 8e7b61f |
+| insertion delay, core skew (own script) | <= 3.0 ns, <= 0.6 ns | **slow 3.054** / 0.565 ns; typical 2.064 / 0.377, fast 1.498 / 0.290 (each corner's hand-off SPEF with sign-off's capacitance factor, read without the 5 % OCV derate as sign-off's clock arrivals are; 3.207 ns with it) | `make signoff`, 8e7b61f clone; `runs/clock_insertion.rst` |
 | clock entry and trunk | southwest corner, trunk on Metal4 and Metal5 | pin at x = 35 um on the south edge, five trunk buffers along the south corridor and up the centre spine | `doc/integration.rst` |
-| manufacturability rules (own script) | zero violations | trunk layers 0, padding 0, reserved tracks 0 | `make signoff`, 0b0a275 clone |
-| static IR drop | 3 % a rail | 0.44 % on the worst rail, fed at 220 points a rail; power 116.6 mW on the dense run | whole run, 0b0a275 |
-| DRC, LVS, antennas, router DRC | clean | `drc`, `lvs`, `antenna`, `routing` pass (kit's extra DRC rules and density left out) | whole run, 0b0a275 |
-| electrical (slew, capacitance, fanout) | Liberty and SDC limits | `electrical` 19 of 19 | whole run, 0b0a275 |
-| equivalence | netlist equals RTL | `equiv` passes; `rtl` against the RTL with the ECO patch **fails**: 126 of 26,963 register next states differ, all through 9 RTL registers (the row base table of fetch pair 5, among them) and 4 netlist registers (`u_fetch.row_slot[5]`) that it left without a partner; the same check on the same netlist passed every item in a run of its own, and failed under the release bars in the release run of e6a4c38; own proof of the routed netlist against the frozen RTL: equivalent | whole run and `make signoff`, 0b0a275; `runs/signoff_eco_whole.rst`, `runs/rtl_check.rst` |
-| scan shift, reset from X (own scripts) | every chain shifts; no unknown control output | 16 chains of 26,729 flops shift; reset from X passes on the RTL, synthesized and routed netlists | `make signoff`, 0b0a275 clone |
+| manufacturability rules (own script) | zero violations | trunk layers 0, padding 0, reserved tracks 0 | `make signoff`, 8e7b61f clone |
+| static IR drop | 3 % a rail | 0.44 % on the worst rail, fed at 220 points a rail; power 116.6 mW on the dense run | whole run, 8e7b61f |
+| DRC, LVS, antennas, router DRC | clean | `drc`, `lvs`, `antenna`, `routing` pass (kit's extra DRC rules and density left out) | whole run, 8e7b61f |
+| electrical (slew, capacitance, fanout) | Liberty and SDC limits | `electrical` 19 of 19 | whole run, 8e7b61f |
+| equivalence | netlist equals RTL | `equiv` passes; `rtl` against the RTL with the ECO patch passes 7 of 7 items, with pair 5's recoded row base under `[[retimed]]` and 2,241 of 83,193 compare points resting on 20,000 random cycles (not a full proof); it failed in the first whole run of 0b0a275 without that entry, and under the release bars in the release run of e6a4c38; own proof of the routed netlist against the frozen RTL: equivalent (settled mode) | whole run and `make signoff`, 8e7b61f; `runs/signoff_eco_second.rst`, `runs/signoff_eco_whole.rst` |
+| scan shift, reset from X (own scripts) | every chain shifts; no unknown control output | 16 chains of 26,729 flops shift; reset from X passes on the RTL, synthesized and routed netlists | `make signoff`, 8e7b61f clone |
 | outline, utilization | rectangle, 60 % at start | 3977.28 x 2203.74 um (8.765 mm2), 60.0 % at the floorplan, frozen; `goals` pass | `runs/rtl_freeze.rst` |
 | size | about 100,000 cells, about 6 mm2 | 192,356 synthesized cells; the planned size is corrected in the plan | `runs/first_full_p2.rst` |
-| throughput, 64 tracks within sixteen lines | FIGURE dense_tracks 64 | 64 (bench run dense) | whole run, 0b0a275 |
-| results bit for bit with the model | every run | 12 of 12 bench runs pass on the RTL; `gatesim` 24 of 24 | whole run, 0b0a275 |
-| coverage | 90 % of lines and branches | `coverage` passes | whole run, 0b0a275 |
-| mutants | 26 of 30, 14 of 20 in control | **22 of 30**; control 18 of 20 passes | whole run, 0b0a275 |
+| throughput, 64 tracks within sixteen lines | FIGURE dense_tracks 64 | 64 (bench run dense) | whole run, 8e7b61f |
+| results bit for bit with the model | every run | 12 of 12 bench runs pass on the RTL; `gatesim` 24 of 24 | whole run, 8e7b61f |
+| coverage | 90 % of lines and branches | `coverage` passes | whole run, 8e7b61f |
+| mutants | 26 of 30, 14 of 20 in control | **22 of 30**; control 18 of 20 passes | whole run, 8e7b61f |
 
 ## RTL after freeze
 
@@ -72,7 +72,7 @@ netlists, the SDC of both modes written from the layout, and SPEF and Liberty fo
 sign-off's capacitance factors, 40 view checks); the own scan, reset, clock and rule scripts, each
 seen to fail on bad inputs; equivalence of the synthesized and the routed netlist with the RTL; the
 memory of the sign-off's `rtl` check, which now reads the RTL in 1.9 GiB and passes every item in a
-run of its own (`runs/rtl_check.rst`); CI through detailed routing with coverage; the release run of
+run of its own (`runs/rtl_check.rst`) and in the second whole run; CI through detailed routing with coverage; the release run of
 the final build.
 
 Open (mutants and the clock in `signoff/pending` with their figures):
@@ -80,15 +80,12 @@ Open (mutants and the clock in `signoff/pending` with their figures):
   survivor 1 (`runs/mutants_fourth.rst`). Five survivors change nothing at the ports and one only
   timing, so the draw allows at most 24, and two (a template edge sample and a replay word into a
   full queue) have no test yet (`runs/mutants_third.rst`).
-- `rtl`: failed in the whole run of 0b0a275, where it had passed every item in a run of its own on
-  the same netlist and ECO RTL (`runs/rtl_check.rst`). Synthesis recoded the row base table of pair
-  5 (3-bit `first` in the RTL) into the 4-bit `u_fetch.row_slot[5]`, and this time the check paired
-  neither, so 126 registers fed by them (bank addresses among them) differ. A `[[retimed]]` entry
-  for pair 5's row base, backed by the routed equivalence proof, was added after the run, and
-  `--only rtl` then passed 7 of 7 items; no whole run has judged it yet. It has no row in
-  `signoff/pending`: the row's reason would rest on a check whose pairing changes from run to run,
-  and a row under which the check then passes fails the run (`runs/signoff_eco_whole.rst`). Under
-  the release bars the check also fails (`runs/signoff_release.rst`).
+- `rtl`: passes in the whole run of 8e7b61f, with a `[[retimed]]` entry for the row base table of
+  fetch pair 5, which synthesis recoded from the RTL's 3-bit `first` into the 4-bit
+  `u_fetch.row_slot[5]`. Without the entry, the first whole run of 0b0a275 paired neither and
+  failed (`runs/signoff_eco_whole.rst`). It is not a full proof: 2,241 compare points rest on
+  random cycles. Under the release bars the check failed in the release run of e6a4c38
+  (`runs/signoff_release.rst`), and no release run has judged the entry.
 - clock insertion: 3.054 ns at the slow corner against 3.0 (3.207 with the 5 % derate, which the
   script read until commit 0b0a275). The template's 80 row clock gates drive registers across the
   whole core, and the tree builder puts nine or more buffers between the trunk's end and a
