@@ -77,9 +77,12 @@ def scene_pyramid(scene, k):
 class Run:
     def __init__(self, name, scene, line_clocks=LONG_LINE, frame_lines=502, frames=1, full=None,
                  withhold=None, ready=(255, 0), short_lines=True, junk=True, early=True,
-                 hole=None, cut=None):
+                 hole=None, cut=None, replay_start=REPLAY_START[0]):
         if frames > 1 and frame_lines <= REPLAY_LAST_LINE:
             raise DesignError("%s: replays of successive frames would overlap" % name)
+        if not 0 < replay_start < REPLAY_START[1] - model.WIDTH[0] // 2 - 1:
+            raise DesignError("%s: a level-0 replay row at clock %d overlaps the level-1 row"
+                              % (name, replay_start))
         self.name = name
         self.scene = scene
         self.line_clocks = line_clocks
@@ -93,6 +96,7 @@ class Run:
         self.early = early
         self.hole = hole
         self.cut = cut
+        self.replay_start = (replay_start,) + REPLAY_START[1:]
         self.events = []
         self.flags = {}
         self.set_long_ranges(None)
@@ -222,7 +226,7 @@ def band_states(run):
             rows = []
             for row in range(model.HEIGHT[level]):
                 line = replay_line(level, row)
-                first = run.clock(k, line, REPLAY_START[level])
+                first = run.clock(k, line, run.replay_start[level])
                 last = first + model.WIDTH[level] // 2
                 state = row_state(first, last, replay_cut[k])
                 if run.withhold and run.withhold == (level, row, k):
@@ -453,7 +457,8 @@ def header_words(run, events, expectations):
         (scene["mx"] & 0xFFFF) | ((scene["my"] & 0xFFFF) << 16) | (x0 << 32) | (x1 << 48),
         y0 | (y1 << 16) | (run.line_clocks << 32) | (run.frame_lines << 48),
         run.frames | (full_first << 16) | (full_last << 32) | (int(scene["dots"]) << 48),
-        withhold | (int(run.junk) << 24) | (int(run.early) << 25) | (cut << 26),
+        withhold | (int(run.junk) << 24) | (int(run.early) << 25) | (cut << 26)
+        | ((run.replay_start[0] if run.replay_start[0] != REPLAY_START[0] else 0) << 54),
         run.ready[0] | (run.ready[1] << 32),
         (events // 2) | (expectations << 32),
         run.short_clocks | (len(ranges) << 16) | (hole << 24),

@@ -19,6 +19,7 @@ module rybnikon_trk_tb;
   localparam int SHORT_LINE_MIN = 8;
   localparam int MAX_LONG_RANGES = 7;
   localparam int REPLAY_LAST_LINE = 500;
+  localparam int REPLAY_LEVEL1_START = 340;
   localparam longint TABLE_CLEAR_CYCLES = 1040;
 
   localparam logic [3:0] ST_OK = 4'd0;
@@ -94,6 +95,7 @@ module rybnikon_trk_tb;
   int withhold_frame = 0;
   bit junk_rows = 1'b0;
   bit early_bursts = 1'b0;
+  int replay_start = 8;
   bit cut = 1'b0;
   int cut_frame = 0;
   int cut_line = 0;
@@ -255,6 +257,7 @@ module rybnikon_trk_tb;
     withhold_frame = int'(stim[5][23:16]);
     junk_rows = stim[5][24];
     early_bursts = stim[5][25];
+    if (stim[5][63:54] != 0) replay_start = int'(stim[5][63:54]);
     cut = stim[5][26];
     cut_line = int'(stim[5][35:27]);
     cut_pixels = int'(stim[5][45:36]);
@@ -275,6 +278,8 @@ module rybnikon_trk_tb;
     if (frame_lines < 480) return bad_case($sformatf("frame_lines %0d is below 480", frame_lines));
     if (short_clocks != 0 && short_clocks < SHORT_LINE_MIN)
       return bad_case($sformatf("short lines of %0d clocks, at least %0d", short_clocks, SHORT_LINE_MIN));
+    if (replay_start + WIDTH / 2 + 1 >= REPLAY_LEVEL1_START)
+      return bad_case($sformatf("level-0 replay rows at clock %0d run into the level-1 row", replay_start));
     if (long_count > MAX_LONG_RANGES)
       return bad_case($sformatf("%0d long ranges, at most %0d", long_count, MAX_LONG_RANGES));
     for (int i = 0; i < long_count; i++) begin
@@ -441,7 +446,7 @@ module rybnikon_trk_tb;
   // past the level's height, all of which the block must drop.
   task automatic drive_replay();
     int delay [LEVELS] = '{20, 15, 4};
-    int offset [LEVELS] = '{8, 340, 510};
+    int offset [LEVELS] = '{replay_start, REPLAY_LEVEL1_START, 510};
     int row;
     int step;
     int junk_header [3];
