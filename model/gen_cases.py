@@ -41,6 +41,10 @@ HOLE_LEAD = 4
 # Full lines before a cut line, so that the pyramid starts its level-1 row
 CUT_LEAD = 2
 
+# A level-2 pixel reaches the band writer three pixel clocks after the sensor pixel that
+# completes it, in the same core cycle as a replay beat sent three clocks after that pixel.
+LEVEL2_LAG = 3
+
 # Pixel clocks around a reset in which a row may or may not have been written.
 CUT_MARGIN = 32
 # The table clear after a core reset, 1,040 core cycles, in pixel clocks with a margin.
@@ -544,6 +548,22 @@ def require(run, condition, message):
         raise DesignError("%s: %s" % (run.name, message))
 
 
+def replay_meets_level2(run, before):
+    """Lines of testbench frame 0, ending before the given clock, in which the last word of
+    the level-0 replay row and a word of the current level-2 row reach pair 3 in one cycle."""
+    last_beat = run.replay_start[0] + model.WIDTH[0] // 2
+    # A level-2 word closes with pixel x2 = 8j + 7, which the sensor pixel 4 x2 + 3 completes.
+    require(run, (last_beat - LEVEL2_LAG - 3) % 32 == 28,
+            "the last level-0 replay beat at clock %d meets no level-2 word" % last_beat)
+    states = band_states(run)[0]
+    lines = []
+    for line in range(31, 480, 16):
+        if states[2][(line - 3) // 4][0] == COMPLETE and states[3][line - 20][0] == COMPLETE \
+                and run.clock(0, line, last_beat) < before:
+            lines.append(line)
+    return lines
+
+
 def converged(run, items, tolerance=16):
     """Every OK track ended within tolerance of the true motion."""
     worst = 0
@@ -711,7 +731,10 @@ def build_statuses():
 
 
 def build_withheld():
-    run = Run("withheld", scene_for("withheld", -23, 11), withhold=(1, 12, 0))
+    # The level-0 replay rows start at clock 2. In lines 16m + 15 the last word of the replay
+    # row then closes in the cycle in which pixel 79 of level-2 row 4m + 3 closes a word, and
+    # both go to pair 3, so the replay word must wait a cycle for the queue.
+    run = Run("withheld", scene_for("withheld", -23, 11), withhold=(1, 12, 0), replay_start=2)
     rng = random.Random("withheld")
     rows = [24] * 6 + [32] * 4 + [44] * 8
     tracks = track_group(rng, run, 0, [(x, row * 64 + rng.randint(0, 63)) for row, x in
@@ -735,7 +758,12 @@ def build_withheld():
         require(run, statuses[model.MISSING_ROW] and statuses[model.OK],
                 "needs a MISSING_ROW and an OK")
         converged(run, tracked(expectations))
-        return "%d MISSING_ROW, %d OK" % (statuses[model.MISSING_ROW], statuses[model.OK])
+        ready = min(item["job"]["verdict"][1] for item in tracked(expectations))
+        lines = replay_meets_level2(run, ready)
+        require(run, len(lines) >= 2, "the last level-0 replay word meets a level-2 word in "
+                "pair 3 in %d lines before the first track is ready, at least 2" % len(lines))
+        return "%d MISSING_ROW, %d OK, replay and level-2 words meet in lines %s" % (
+            statuses[model.MISSING_ROW], statuses[model.OK], ", ".join(map(str, lines)))
     return run, check
 
 
