@@ -583,6 +583,40 @@ def level_iterations(trace):
             for record in trace.get(part, [])]
 
 
+def edge_sensitive(run, job, trace):
+    """Templates of a track, as (pass, level), whose inverted bit 1 of sample (8, 0) changes the
+    result when only the solve sees it (G keeps the true sample)."""
+    previous = scene_pyramid(run.scene, job["tb"] - 1)
+    current = scene_pyramid(run.scene, job["tb"])
+    expected = model.track(job["u"], job["v"], job["config"], previous, current)
+    plain = model.template
+    found = []
+    for part, images in (("forward", previous), ("backward", current)):
+        for record in trace.get(part, []):
+            if not record["iterates"]:
+                continue
+            image = images[record["level"]]
+
+            def flipped(source, position, image=image, at=record["template"]):
+                samples, inner, gx, gy, G = plain(source, position)
+                if source is image and position == at:
+                    samples = samples.copy()
+                    samples[0, 8] ^= 2
+                    gy = samples[2:10, 1:9] - samples[0:8, 1:9]
+                return samples, inner, gx, gy, G
+
+            # The model has no hook for this, so its template step is swapped for the call.
+            model.template = flipped
+            try:
+                changed = model.track(job["u"], job["v"], job["config"], previous,
+                                      current) != expected
+            finally:
+                model.template = plain
+            if changed:
+                found.append((part, record["level"]))
+    return found
+
+
 # Runs
 
 def build_dense():
@@ -677,11 +711,24 @@ def build_statuses():
     # solve for a negative dy there, which covers the sign test of the y overflow flag.
     dotted = [(16, (37876, 3608), (37913, 3759)), (17, (34199, 1763), (34236, 1908))]
 
+    # Twelve more among the dots, where gradients are a few sixteenths of a grey level. In three
+    # or four templates of each, the result changes when bit 1 of sample (8, 0) flips, which
+    # moves gy(8, 1) by 2/16. The engine picks the slot of each template, so we need that many
+    # for one of them to be sure to land in slot 4 while the dotted tracks fill every context.
+    faint = [(40 + j, u, v) for j, (u, v) in enumerate([
+        ((37033, 1910), (37073, 2063)), ((37189, 3644), (37235, 3788)),
+        ((35050, 1489), (35091, 1634)), ((37743, 1671), (37784, 1824)),
+        ((37649, 3457), (37684, 3603)), ((37287, 1711), (37331, 1855)),
+        ((34096, 1241), (34139, 1397)), ((38281, 1356), (38321, 1511)),
+        ((35562, 1852), (35602, 2002)), ((38493, 1289), (38538, 1435)),
+        ((37827, 1381), (37869, 1527)), ((35313, 1420), (35356, 1572))])]
+
     first = ok + low_texture + border + far + drift + steady + drift_group + missing
-    run.full = needed_lines([(u, v) for _, u, v in first + rejected + dotted])
+    second = rejected + dotted + faint
+    run.full = needed_lines([(u, v) for _, u, v in first + second])
 
     start = (0, 0, 0)
-    start_tracks(run, start, first + rejected + dotted)
+    start_tracks(run, start, first + second)
     request_tracks(run, start, first)
     word = model.request_word
     run.request(start, word(model.TRACK, ok[0][2][0], ok[0][2][1], 0, 0))
@@ -690,7 +737,7 @@ def build_statuses():
     run.request(start, word(model.RESERVED, 7777, 1111, 21, 0))
     run.request(start, word(model.TRACK, 8000, 1100, 22, 10))
     run.request(start, model.configuration_word(limit=15, rejection=0, texture=1))
-    request_tracks(run, start, rejected + dotted)
+    request_tracks(run, start, second)
     # The result port is held from before the tracks on row 24 end until after the steady ones
     # have ended, so that ended tracks of both kinds wait in their slots together.
     run.hold((0, 52, 400), 1600)
@@ -704,7 +751,7 @@ def build_statuses():
         require(run, drifted and fields(drifted[0])["status"] == model.OUT_OF_BAND
                 and fields(drifted[0])["iterations"] > 0,
                 "track 9 must leave the range while iterating")
-        group = [fields(item) for item in tracked(expectations) if item["job"]["id"] >= 30]
+        group = [fields(item) for item in tracked(expectations) if 30 <= item["job"]["id"] < 38]
         require(run, len(group) == 8 and all(result["status"] == model.OUT_OF_BAND
                                              and result["iterations"] > 0 for result in group),
                 "tracks 30 to 37 must leave the range while iterating")
@@ -726,7 +773,18 @@ def build_statuses():
                       and record["setup"]["k"] + record["setup"]["s"] <= 13
                       and any(-255 < dy < 0 for _, dy, _ in record["iterates"])]
         require(run, small, "no dotted track solves for a negative dy at a shift of 12 or less")
-        return "every status 0 to 10, %d dotted levels with a small shift and dy < 0" % len(small)
+        edges = 0
+        for item in tracked(expectations):
+            job = item["job"]
+            if job["id"] < 40:
+                continue
+            count = len(edge_sensitive(run, job, traces[job["id"], job["frame"], job["tb"]]))
+            require(run, count >= 3, "track %d: only %d templates turn on bit 1 of sample (8, 0)"
+                    % (job["id"], count))
+            edges += count
+        require(run, edges, "no faint tracks ran")
+        return ("every status 0 to 10, %d dotted levels with a small shift and dy < 0, %d "
+                "templates that turn on bit 1 of sample (8, 0)" % (len(small), edges))
     return run, check
 
 
