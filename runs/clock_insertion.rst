@@ -227,3 +227,20 @@ the shared parents, and the moved leaves lengthen their wires. A stronger buffer
 its own stage but gives part of it back upstream, so sizing alone cannot remove the 0.054 ns. Run
 E was not adopted, and the whole sign-off judged the final layout's tree unchanged. What remains
 is the tree of our own described above, or gate copies placed in the regions of their registers.
+
+Fourth round: the earlier runs without the derate
+-------------------------------------------------
+
+The figures of runs A to D3 were read with the 5 % late derate, as the script did then. Divided by
+the ratio that the same register shows with and without it (3.180 / 3.031 = 1.049 for
+``g_slot[4].g_row[1].g_full.full[56]`` on the final layout), run C's 3.135 ns becomes about
+2.99 ns and C2's latest register (3.172 ns) about 3.02 ns. This is a scaling of recorded figures,
+not a new measurement, since the layouts of those runs were not kept. It says that the gate split
+of run C is within about 0.02 ns of the limit either side, so it is the change to carry on with,
+but not that it closes the limit by itself.
+
+The gate split cannot go into the frozen flow, which must rebuild the judged layout. As an ECO on
+the routed database it means about 1,200 new gate copies, each placed at the centre of its
+registers, a tree built again below every template row gate, and the clock nets routed again, and
+every sign-off group must then judge a new layout. This has not been done, so the final layout's
+tree stands unchanged, and the row in ``signoff/pending`` keeps its figure.
