@@ -262,6 +262,9 @@ trunk ECO's cell moves, passed 8 of 8 in 30 min 24 s. A third, of commit d508ae3
 bench cases and the hand-off changes, passed 8 of 8 in 26 min 19 s beside the own scripts of the
 whole sign-off (mutants open under their row, 21 of 30). Two more, of commits a28b84f and e6a4c38
 with the ECO configuration, passed 8 of 8 in 33 and 32 minutes beside the release run. One of commit 0b0a275, with the dotted box of ``statuses`` and the clock
-script's change, passed 8 of 8 in 35 minutes beside a sign-off run of the ``rtl`` check.
+script's change, passed 8 of 8 in 35 minutes beside a sign-off run of the ``rtl`` check. One of
+commit ae2d553, with the tests of mutant survivors 11 and 30, passed 8 of 8 in 34 min 25 s beside a
+sign-off run of the ECO configuration's bench, coverage and mutant groups (24 of 30, ``runs/mutants_fifth.rst``);
+its own mutant step caught 24 of 30 in the frozen RTL's draw.
 
 Area and cell counts of the routed layouts are in the whole sign-off record.

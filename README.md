@@ -25,7 +25,9 @@ and the whole runs of e4d35a8 and 0b0a275 judged, and the configuration judges t
 ECO patch of `eco/` on it (see below). Of the project's own scripts, the same `make signoff`
 passed the GDS merge, the hand-off views, the routed equivalence, scan shift, reset from X three
 times, the rule check and the route check, and the clock script misses the insertion limit at the
-slow corner. Every figure below is from that run unless the row says otherwise.
+slow corner. Every figure below is from that run unless the row says otherwise. Tests for two
+more mutants came after that run (commit ae2d553), and a run of the sign-off's bench, coverage and
+mutant groups on them caught 24 of 30 (`runs/mutants_fifth.rst`); no whole run has judged them.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -44,9 +46,9 @@ slow corner. Every figure below is from that run unless the row says otherwise.
 | outline, utilization | rectangle, 60 % at start | 3977.28 x 2203.74 um (8.765 mm2), 60.0 % at the floorplan, frozen; `goals` pass | `runs/rtl_freeze.rst` |
 | size | about 100,000 cells, about 6 mm2 | 192,356 synthesized cells; the planned size is corrected in the plan | `runs/first_full_p2.rst` |
 | throughput, 64 tracks within sixteen lines | FIGURE dense_tracks 64 | 64 (bench run dense) | whole run, 8e7b61f |
-| results bit for bit with the model | every run | 12 of 12 bench runs pass on the RTL; `gatesim` 24 of 24 | whole run, 8e7b61f |
+| results bit for bit with the model | every run | 12 of 12 bench runs pass on the RTL; `gatesim` 24 of 24 (also on the cases of ae2d553, in a run of that group alone) | whole run, 8e7b61f |
 | coverage | 90 % of lines and branches | `coverage` passes | whole run, 8e7b61f |
-| mutants | 26 of 30, 14 of 20 in control | **22 of 30**; control 18 of 20 passes | whole run, 8e7b61f |
+| mutants | 26 of 30, 14 of 20 in control | **24 of 30**, the most that this draw allows; control 18 of 20 passes (22 of 30 in the whole run of 8e7b61f, before the last two tests) | `--only bench,coverage,mutants`, ae2d553 |
 
 ## RTL after freeze
 
@@ -76,10 +78,12 @@ run of its own (`runs/rtl_check.rst`) and in the second whole run; CI through de
 the final build.
 
 Open (mutants and the clock in `signoff/pending` with their figures):
-- `mutants`: 22 of 30 caught against 26. The dotted flat box of the `statuses` run now catches
-  survivor 1 (`runs/mutants_fourth.rst`). Five survivors change nothing at the ports and one only
-  timing, so the draw allows at most 24, and two (a template edge sample and a replay word into a
-  full queue) have no test yet (`runs/mutants_third.rst`).
+- `mutants`: 24 of 30 caught against 26, in both the ECO's and the frozen RTL's draw. The
+  `statuses` run catches survivors 1 and 11 among its low-contrast dots, and `withheld` catches
+  survivor 30 with a replay schedule in which a replay word must wait for its queue
+  (`runs/mutants_fourth.rst`, `runs/mutants_fifth.rst`). The six survivors left change nothing
+  at the ports, or (one) only the engine's timing, which the interface leaves free
+  (`runs/mutants_third.rst`).
 - `rtl`: passes in the whole run of 8e7b61f, with a `[[retimed]]` entry for the row base table of
   fetch pair 5, which synthesis recoded from the RTL's 3-bit `first` into the 4-bit
   `u_fetch.row_slot[5]`. Without the entry, the first whole run of 0b0a275 paired neither and
@@ -100,10 +104,14 @@ put them behind their SRAM, which the next change of the netlist must watch
 (`runs/global_route_repair.rst`); the timing models leave out the 5 % derates (`doc/handoff.rst`);
 global routing ends about 2,040 tracks over the adjusted capacity, almost all in the cell-free strips
 at the die's east and west edges (`runs/global_route_overflow.rst`); the bench's twelve runs take
-41 s alone against the 40 s that the sign-off asks (before the dotted box was added); the cell count is nearly twice the first
+40.5 to 50.7 s alone against the 40 s that the sign-off asks, the old cases 43.8 s in the same
+test; the cell count is nearly twice the first
 estimate; short convergence runs at about 10.6 cycles an iteration; the equivalence job proves the
-netlists in settled mode; the `statuses` run's new test of survivor 1 rests on two chosen tracks
-at texture threshold 1, and the bench's own time with it was not measured alone.
+netlists in settled mode; the `statuses` run's test of survivor 1 rests on two chosen tracks at
+texture threshold 1, that of survivor 11 on two templates that land in a slot that the engine
+chooses, and that of survivor 30 on pipeline latencies that the case generator cannot see; the
+case generator does not model that the RTL takes a configuration word only after the earlier
+tracks end.
 
 ## Using the repository
 
@@ -129,10 +137,10 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off's lock, design, bench, coverage and mutant checks on the frozen RTL, the flow
 at full size through detailed routing and the trunk ECO, the floorplan and route checks, the early
 sign-off, and equivalence of the synthesized and the routed netlist, and ends on a count of passed
-and failed steps. A rehearsal of commit 0b0a275 (the new bench case and the clock script's
-change) in a fresh clone with an empty HOME passed all eight steps in 35 minutes (mutants open under
-their row), beside one sign-off run of the `rtl` check; the commits after it change only documents
-and run records.
+and failed steps. A rehearsal of commit ae2d553 (the tests of mutant survivors 11 and 30) in a
+fresh clone with an empty HOME passed all eight steps in 34 minutes (mutants open under their row,
+24 of 30), beside a sign-off run of the bench, coverage and mutant groups; the commits after it
+change only documents, run records and the pending list's text.
 
 It needs the IHP SG13G2 kit in `$PDK_ROOT`, the tools listed in `tools/README.rst`, GNU patch, and
 the machine's `signoff` command, which is the project's sign-off. `make signoff` rebuilds to GDS and
