@@ -254,6 +254,14 @@ router's count. Area is the flow's design area, macros included and fill left ou
      - 0
      - 6,201,682
      - `Second whole sign-off of the ECO configuration <signoff_eco_second.rst>`_: SIGNOFF OPEN, 29 passed; rtl passed, mutants open (22 of 30)
+   * - third whole run (``make signoff``), clean clone
+     - 3a65b55
+     - +0.060 / 0 (sign-off)
+     - +0.051 (sign-off)
+     - as e4d35a8 (same DEF)
+     - 0
+     - 6,201,682
+     - `Third whole sign-off of the ECO configuration <signoff_eco_third.rst>`_: SIGNOFF OPEN, 29 passed; rtl passed, mutants open (24 of 30)
 
 A CI rehearsal of commit 4b9da8f in a fresh clone with an empty HOME ran ``make test`` with its
 eight steps in 29 min 30 s: 8 passed, 0 failed (mutants open under their pending row, 20 of 30),

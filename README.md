@@ -18,37 +18,35 @@ buffers in the west one, and the logic fills the centre. `doc/layout.png` is the
 
 The design is **not signed off**. The whole sign-off (`make signoff`, that is
 `signoff run signoff/rybnikon_trk_eco.toml --record`, every group, both modes, then the project's
-own scripts) of commit 8e7b61f, from a clean clone with the sign-off command alone on the machine,
-ended **SIGNOFF OPEN: 29 checks passed, `mutants` open** (`runs/signoff_eco_second.rst`). Its
-layout is the frozen RTL's, the same DEF byte for byte as the one that the release run of e6a4c38
-and the whole runs of e4d35a8 and 0b0a275 judged, and the configuration judges the RTL with the
-ECO patch of `eco/` on it (see below). Of the project's own scripts, the same `make signoff`
-passed the GDS merge, the hand-off views, the routed equivalence, scan shift, reset from X three
-times, the rule check and the route check, and the clock script misses the insertion limit at the
-slow corner. Every figure below is from that run unless the row says otherwise. Tests for two
-more mutants came after that run (commit ae2d553), and a run of the sign-off's bench, coverage and
-mutant groups on them caught 24 of 30 (`runs/mutants_fifth.rst`); no whole run has judged them.
+own scripts) of commit 3a65b55, from a clean clone with the sign-off command alone on the machine,
+ended **SIGNOFF OPEN: 29 checks passed, `mutants` open at 24 of 30** (`runs/signoff_eco_third.rst`).
+Its layout is the frozen RTL's, the same DEF byte for byte as the one that the release run of
+e6a4c38 and the whole runs of e4d35a8, 0b0a275 and 8e7b61f judged, and the configuration judges
+the RTL with the ECO patch of `eco/` on it (see below). Of the project's own scripts, the same
+`make signoff` passed the GDS merge, the hand-off views, the routed equivalence, scan shift, reset
+from X three times, the rule check and the route check, and the clock script misses the insertion
+limit at the slow corner. Every figure below is from that run unless the row says otherwise.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup, slow corner | 9.259 ns, slack >= 0 | +0.060 ns, met in both modes at every corner (`slack` 39 of 39) | whole run, 8e7b61f |
-| pixel clock, scan shift clock | 37.037 ns, 40 ns | met | whole run, 8e7b61f |
-| hold, fast corner | >= 0 | +0.051 ns | whole run, 8e7b61f |
-| port budgets | 3.7 ns in, 4.2 ns out (north); 18.5 ns (west) | `sdc`, `constrained`, `clocks` pass | whole run, 8e7b61f |
-| insertion delay, core skew (own script) | <= 3.0 ns, <= 0.6 ns | **slow 3.054** / 0.565 ns; typical 2.064 / 0.377, fast 1.498 / 0.290 (each corner's hand-off SPEF with sign-off's capacitance factor, read without the 5 % OCV derate as sign-off's clock arrivals are; 3.207 ns with it) | `make signoff`, 8e7b61f clone; `runs/clock_insertion.rst` |
+| core clock, setup, slow corner | 9.259 ns, slack >= 0 | +0.060 ns, met in both modes at every corner (`slack` 39 of 39) | whole run, 3a65b55 |
+| pixel clock, scan shift clock | 37.037 ns, 40 ns | met | whole run, 3a65b55 |
+| hold, fast corner | >= 0 | +0.051 ns | whole run, 3a65b55 |
+| port budgets | 3.7 ns in, 4.2 ns out (north); 18.5 ns (west) | `sdc`, `constrained`, `clocks` pass | whole run, 3a65b55 |
+| insertion delay, core skew (own script) | <= 3.0 ns, <= 0.6 ns | **slow 3.054** / 0.565 ns; typical 2.064 / 0.377, fast 1.498 / 0.290 (each corner's hand-off SPEF with sign-off's capacitance factor, read without the 5 % OCV derate as sign-off's clock arrivals are; 3.207 ns with it) | `make signoff`, 3a65b55 clone; `runs/clock_insertion.rst` |
 | clock entry and trunk | southwest corner, trunk on Metal4 and Metal5 | pin at x = 35 um on the south edge, five trunk buffers along the south corridor and up the centre spine | `doc/integration.rst` |
-| manufacturability rules (own script) | zero violations | trunk layers 0, padding 0, reserved tracks 0 | `make signoff`, 8e7b61f clone |
-| static IR drop | 3 % a rail | 0.44 % on the worst rail, fed at 220 points a rail; power 116.6 mW on the dense run | whole run, 8e7b61f |
-| DRC, LVS, antennas, router DRC | clean | `drc`, `lvs`, `antenna`, `routing` pass (kit's extra DRC rules and density left out) | whole run, 8e7b61f |
-| electrical (slew, capacitance, fanout) | Liberty and SDC limits | `electrical` 19 of 19 | whole run, 8e7b61f |
-| equivalence | netlist equals RTL | `equiv` passes; `rtl` against the RTL with the ECO patch passes 7 of 7 items, with pair 5's recoded row base under `[[retimed]]` and 2,241 of 83,193 compare points resting on 20,000 random cycles (not a full proof); it failed in the first whole run of 0b0a275 without that entry, and under the release bars in the release run of e6a4c38; own proof of the routed netlist against the frozen RTL: equivalent (settled mode) | whole run and `make signoff`, 8e7b61f; `runs/signoff_eco_second.rst`, `runs/signoff_eco_whole.rst` |
-| scan shift, reset from X (own scripts) | every chain shifts; no unknown control output | 16 chains of 26,729 flops shift; reset from X passes on the RTL, synthesized and routed netlists | `make signoff`, 8e7b61f clone |
+| manufacturability rules (own script) | zero violations | trunk layers 0, padding 0, reserved tracks 0 | `make signoff`, 3a65b55 clone |
+| static IR drop | 3 % a rail | 0.44 % on the worst rail, fed at 220 points a rail; power 116.6 mW on the dense run | whole run, 3a65b55 |
+| DRC, LVS, antennas, router DRC | clean | `drc`, `lvs`, `antenna`, `routing` pass (kit's extra DRC rules and density left out) | whole run, 3a65b55 |
+| electrical (slew, capacitance, fanout) | Liberty and SDC limits | `electrical` 19 of 19 | whole run, 3a65b55 |
+| equivalence | netlist equals RTL | `equiv` passes; `rtl` against the RTL with the ECO patch passes 7 of 7 items, with pair 5's recoded row base under `[[retimed]]` and 2,241 of 83,193 compare points resting on 20,000 random cycles (not a full proof); it failed in the first whole run of 0b0a275 without that entry, and under the release bars in the release run of e6a4c38; own proof of the routed netlist against the frozen RTL: equivalent (settled mode) | whole run and `make signoff`, 3a65b55; `runs/signoff_eco_third.rst`, `runs/signoff_eco_second.rst`, `runs/signoff_eco_whole.rst` |
+| scan shift, reset from X (own scripts) | every chain shifts; no unknown control output | 16 chains of 26,729 flops shift; reset from X passes on the RTL, synthesized and routed netlists | `make signoff`, 3a65b55 clone |
 | outline, utilization | rectangle, 60 % at start | 3977.28 x 2203.74 um (8.765 mm2), 60.0 % at the floorplan, frozen; `goals` pass | `runs/rtl_freeze.rst` |
 | size | about 100,000 cells, about 6 mm2 | 192,356 synthesized cells; the planned size is corrected in the plan | `runs/first_full_p2.rst` |
-| throughput, 64 tracks within sixteen lines | FIGURE dense_tracks 64 | 64 (bench run dense) | whole run, 8e7b61f |
-| results bit for bit with the model | every run | 12 of 12 bench runs pass on the RTL; `gatesim` 24 of 24 (also on the cases of ae2d553, in a run of that group alone) | whole run, 8e7b61f |
-| coverage | 90 % of lines and branches | `coverage` passes | whole run, 8e7b61f |
-| mutants | 26 of 30, 14 of 20 in control | **24 of 30**, the most that this draw allows; control 18 of 20 passes (22 of 30 in the whole run of 8e7b61f, before the last two tests) | `--only bench,coverage,mutants`, ae2d553 |
+| throughput, 64 tracks within sixteen lines | FIGURE dense_tracks 64 | 64 (bench run dense) | whole run, 3a65b55 |
+| results bit for bit with the model | every run | 12 of 12 bench runs pass on the RTL; `gatesim` 24 of 24 | whole run, 3a65b55 |
+| coverage | 90 % of lines and branches | `coverage` passes | whole run, 3a65b55 |
+| mutants | 26 of 30, 14 of 20 in control | **24 of 30**, the most that this draw allows; control 18 of 20 passes | whole run, 3a65b55 |
 
 ## RTL after freeze
 
@@ -74,7 +72,7 @@ netlists, the SDC of both modes written from the layout, and SPEF and Liberty fo
 sign-off's capacitance factors, 40 view checks); the own scan, reset, clock and rule scripts, each
 seen to fail on bad inputs; equivalence of the synthesized and the routed netlist with the RTL; the
 memory of the sign-off's `rtl` check, which now reads the RTL in 1.9 GiB and passes every item in a
-run of its own (`runs/rtl_check.rst`) and in the second whole run; CI through detailed routing with coverage; the release run of
+run of its own (`runs/rtl_check.rst`) and in the second and third whole runs; CI through detailed routing with coverage; the release run of
 the final build.
 
 Open (mutants and the clock in `signoff/pending` with their figures):
@@ -84,7 +82,7 @@ Open (mutants and the clock in `signoff/pending` with their figures):
   (`runs/mutants_fourth.rst`, `runs/mutants_fifth.rst`). The six survivors left change nothing
   at the ports, or (one) only the engine's timing, which the interface leaves free
   (`runs/mutants_third.rst`).
-- `rtl`: passes in the whole run of 8e7b61f, with a `[[retimed]]` entry for the row base table of
+- `rtl`: passes in the whole runs of 8e7b61f and 3a65b55, with a `[[retimed]]` entry for the row base table of
   fetch pair 5, which synthesis recoded from the RTL's 3-bit `first` into the 4-bit
   `u_fetch.row_slot[5]`. Without the entry, the first whole run of 0b0a275 paired neither and
   failed (`runs/signoff_eco_whole.rst`). It is not a full proof: 2,241 compare points rest on
