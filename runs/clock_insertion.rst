@@ -244,3 +244,57 @@ the routed database it means about 1,200 new gate copies, each placed at the cen
 registers, a tree built again below every template row gate, and the clock nets routed again, and
 every sign-off group must then judge a new layout. This has not been done, so the final layout's
 tree stands unchanged, and the row in ``signoff/pending`` keeps its figure.
+
+Fifth round: gates moved up the tree (run F)
+--------------------------------------------
+
+Read without the derate on the final layout (the ECO's own extraction with the kit's via
+resistance and sign-off's capacitance factors), the 47 row clock gates with a register later
+than 2.93 ns take their clock at 1.53 to 1.80 ns, and the trees below them take 1.3 to 1.5 ns
+more. Gate ``g_slot[4].g_row[1]``, whose registers are the latest, is reached at 1.538 ns, and
+five buffers follow it: three ``sg13g2_buf_16`` of 0.16 to 0.29 ns, a ``sg13g2_buf_4`` of 0.44 ns
+on a long wire and a leaf ``sg13g2_buf_4`` of 0.20 ns, to 3.055 ns. The late part is thus below
+the gates, which have to reach registers across the core, and not above them.
+
+Run F (``runs/clock_insertion_f.patch``, ``flow/eco_clock_gates.tcl`` there) moves a late gate's
+clock pin to a net higher in the tree above it, near the gate (at most 300 um of new branch) and
+early enough that its latest register meets 2.93 ns. Two versions with fixed choices failed: the
+first let several gates onto the same nets and onto the trunk's last net, and the unmoved gates
+on those nets came later (3.121 ns); the second allowed at most two gates a net and no trunk net,
+and still gave only 3.044 ns, since every new branch loads a net whose other loads get later. The
+third tries up to six nets for each gate on the timer, with the new branches estimated, and keeps
+a move only where the sum of all registers' lateness past 2.93 ns falls and the latest register
+does not get later. It moved 15 of the 47 gates (from 11.39 to 6.63 ns of summed lateness, by the
+estimate), removed no buffer, and routed 17 clock nets again. The repair on extracted wires then
+inserted 5,132 hold buffers for 538 endpoints under the 0.08 ns hold margin. Many of these stood
+under the margin before the ECO too, since the final layout was repaired with the flow's own via
+resistance, a tenth of the kit's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final layout
+     - run F
+   * - slow insertion / skew, clock script without the derate (ns)
+     - 3.054 / 0.565
+     - 3.018 / 0.502
+   * - typical, fast insertion (ns)
+     - 2.064, 1.498
+     - 2.071, 1.503
+   * - setup / hold slack, the ECO's own extraction (ns)
+     - -0.026 / +0.027
+     - -0.006 / +0.073
+   * - cells added
+     - none
+     - 5,132 hold buffers; router violations 0
+
+The latest registers after F belong to four gates (``g_slot[1].g_row[1]`` 3.018,
+``g_slot[2].g_row[3]`` 3.016, ``g_slot[4].g_row[4]`` 3.010, ``g_slot[7].g_row[3]`` 3.005), and the
+clock pin of bank 6 came to 3.012 ns, because a moved gate now shares its net. No move for those
+gates lowered the lateness without making another register later. F is the best measured figure
+so far, 0.018 ns over the limit, and it is not adopted: it does not meet the limit, it adds 5,132
+cells, and a new layout needs every sign-off group again. Moving gates up the tree is bounded by
+the load that each new branch puts on nets that other registers share, so the change that remains is the split of each late
+gate into copies placed at its registers (run C's idea as an ECO), which removes the upper stages
+of the trees below the gates.

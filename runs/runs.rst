@@ -262,10 +262,18 @@ router's count. Area is the flow's design area, macros included and fill left ou
      - 0
      - 6,201,682
      - `Third whole sign-off of the ECO configuration <signoff_eco_third.rst>`_: SIGNOFF OPEN, 29 passed; rtl passed, mutants open (24 of 30)
+   * - F: clock gates moved up the tree, ECO on the final database
+     - scratch
+     - -0.006 (ECO's own extraction; -0.026 before)
+     - +0.073 (ECO's own extraction; +0.027 before)
+     - 15 gate clock pins moved, 17 clock nets routed again, 5,132 hold buffers
+     - 0
+     - not kept
+     - `Clock insertion <clock_insertion.rst>`_ (fifth round; 3.054 to 3.018 ns, not adopted)
 
 A CI rehearsal of commit 4b9da8f in a fresh clone with an empty HOME ran ``make test`` with its
 eight steps in 29 min 30 s: 8 passed, 0 failed (mutants open under their pending row, 20 of 30),
-with the same final slack as the table's last row. A second rehearsal, of commit a206881 with the
+with the same final slack as the flow's final layout. A second rehearsal, of commit a206881 with the
 trunk ECO's cell moves, passed 8 of 8 in 30 min 24 s. A third, of commit d508ae3 with the new
 bench cases and the hand-off changes, passed 8 of 8 in 26 min 19 s beside the own scripts of the
 whole sign-off (mutants open under their row, 21 of 30). Two more, of commits a28b84f and e6a4c38
