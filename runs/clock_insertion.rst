@@ -298,3 +298,54 @@ cells, and a new layout needs every sign-off group again. Moving gates up the tr
 the load that each new branch puts on nets that other registers share, so the change that remains is the split of each late
 gate into copies placed at its registers (run C's idea as an ECO), which removes the upper stages
 of the trees below the gates.
+
+Sixth round: the gate split as an ECO (run G)
+---------------------------------------------
+
+Run G (``runs/clock_insertion_g.patch``, ``flow/eco_clock_split.tcl`` there) takes the final
+database, removes the 11,470 buffers of the core clock below the trunk, splits each of the 80
+clock gates into copies of at most eight registers by halving their locations (1,200 copies),
+legalises the new cells with every old cell locked, and builds the tree below the trunk's end
+again with the tree builder and the clock tree stage's settings; the SRAM clock pins join it as in
+that stage. It was judged at global route (``GRT_ONLY=1``), on the router's estimated wires with
+the kit's via resistance and without sign-off's capacitance factor, by the clock arrival of every
+register without the derate. The builder can be given the gated nets or not, which gave three
+variants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - latest register (ns)
+     - registers over 3.0 ns
+     - setup / hold slack at global route (ns)
+   * - gated nets given to the builder (a tree below each copy)
+     - 5.142
+     - 9,014
+     - -2.791 / -1.846
+   * - the same, with the trees below the copies removed again (each copy drives its registers)
+     - 4.543
+     - 3,663
+     - -2.176 / -1.593
+   * - only the trunk's end given to the builder
+     - 3.710
+     - 17,484 (median 3.022)
+     - -2.899 / -0.519
+
+Every variant is far worse than the final layout. A first version with the gated nets given to
+the builder was also routed and repaired, and stopped at its 30-minute limit during the second
+detailed routing; it was not measured. What the script measured about the groups: the registers
+of one row gate span 2,650 to 3,530 um (half-perimeter of their box), and those of one gate are
+not near each other, so the 1,280 groups of eight that halving makes still span 341 um at the
+median, 663 um at the 90th percentile and up to 1,424 um. A copy of ``sg13g2_slgcp_1``, the kit's
+only clock gate cell, drives such a group alone in the second variant, and a tree below a copy
+took about 0.5 ns in the first (CTS-0901 for one such net: 508 to 517 ps). In the third the
+builder reported a largest slew of 1.9 ns at a register (CTS-0901), so its tree was not usable.
+
+Run C made the same split in the flow's tree stage, where the builder gets no net list and
+balances gated branches itself, and read about 2.99 ns by scaling. Why the ECO's variants come
+out so much worse was not found here. Two differences stand out and were not measured one by
+one: the ECO has to name the trunk's end to keep the trunk, and with a net list the builder
+treats gated branches differently; and the copies are legalised with every old cell locked,
+which may put some far from their groups. G is not adopted, and the gate split on the frozen layout
+was not taken further.

@@ -90,11 +90,12 @@ Open (mutants and the clock in `signoff/pending` with their figures):
   (`runs/signoff_release.rst`), and no release run has judged the entry.
 - clock insertion: 3.054 ns at the slow corner against 3.0 (3.207 with the 5 % derate, which the
   script read until commit 0b0a275). The template's 80 row clock gates drive registers across the
-  whole core, so the trees below the gates take 1.3 to 1.5 ns after the gates' clock pins; eight
+  whole core, so the trees below the gates take 1.3 to 1.5 ns after the gates' clock pins; nine
   attempts are recorded in `runs/clock_insertion.rst`. The best measured, run F, an ECO that
   moves 15 late gates' clock pins up the tree, reached 3.018 ns with 5,132 hold buffers and is
-  not adopted; the split of each late gate into copies at its registers, as an ECO, is the next
-  change.
+  not adopted. Run G, the split of every gate into copies as an ECO with the tree below the trunk
+  built again, came out far worse at global route (latest register 3.71 to 5.14 ns in three
+  variants) for reasons not yet found.
 - release 1.0 was made from the build of e6a4c38 with its verdict, **not signed off** (`doc/release.rst`).
 
 Weaknesses found and not fixed: the flow's estimates carry the stock via resistance (2 ohm a cut
