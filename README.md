@@ -79,7 +79,8 @@ Open (mutants and the clock in `signoff/pending` with their figures):
 - `mutants`: 24 of 30 caught against 26, in both the ECO's and the frozen RTL's draw. The
   `statuses` run catches survivors 1 and 11 among its low-contrast dots, and `withheld` catches
   survivor 30 with a replay schedule in which a replay word must wait for its queue
-  (`runs/mutants_fourth.rst`, `runs/mutants_fifth.rst`). The six survivors left change nothing
+  (`runs/mutants_fourth.rst`, `runs/mutants_fifth.rst`); the whole run of 3a65b55 is the first
+  to judge the last two. The six survivors left change nothing
   at the ports, or (one) only the engine's timing, which the interface leaves free
   (`runs/mutants_third.rst`).
 - `rtl`: passes in the whole runs of 8e7b61f and 3a65b55, with a `[[retimed]]` entry for the row base table of
@@ -146,7 +147,10 @@ change only documents, run records and the pending list's text.
 It needs the IHP SG13G2 kit in `$PDK_ROOT`, the tools listed in `tools/README.rst`, GNU patch, and
 the machine's `signoff` command, which is the project's sign-off. `make signoff` rebuilds to GDS and
 the hand-off views, applies the ECO patches, runs the whole sign-off of the ECO's configuration with
-`--record` and then the project's own scripts. `make release` runs the release bars on the same
+`--record` and then the project's own scripts; in the run of 3a65b55, whose layout stages were
+already built, it took 2 h 39 min with four sign-off jobs, the sign-off command 2 h 10 min of it,
+and the machine's memory in use peaked at 32.2 GiB with nothing else running, on a machine
+with 47 GiB and no swap. `make release` runs the release bars on the same
 build; it reads `runs/signoff.csv` and cannot write it. The release run took 1 h 37 min with five
 jobs, and the machine's memory in use peaked at 39 GiB with a CI rehearsal beside it. Build
 products go to `build/`, which may be a link to a cache folder.
