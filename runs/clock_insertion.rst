@@ -331,21 +331,39 @@ variants:
      - 3.710
      - 17,484 (median 3.022)
      - -2.899 / -0.519
+   * - no net list, the trunk held by dont_touch, as the clock tree stage runs the builder
+     - 3.256
+     - 45 (median 2.721)
+     - -2.034 / -0.134
+   * - the same, with copies of at most four registers (2,480 copies)
+     - 3.121
+     - 23 (median 2.608)
+     - -3.781 / -0.165
+   * - the final layout, routed again globally and read the same way (no change)
+     - 2.830
+     - 0 (median 2.648)
+     - not read
 
-Every variant is far worse than the final layout. A first version with the gated nets given to
-the builder was also routed and repaired, and stopped at its 30-minute limit during the second
-detailed routing; it was not measured. What the script measured about the groups: the registers
-of one row gate span 2,650 to 3,530 um (half-perimeter of their box), and those of one gate are
-not near each other, so the 1,280 groups of eight that halving makes still span 341 um at the
-median, 663 um at the 90th percentile and up to 1,424 um. A copy of ``sg13g2_slgcp_1``, the kit's
-only clock gate cell, drives such a group alone in the second variant, and a tree below a copy
-took about 0.5 ns in the first (CTS-0901 for one such net: 508 to 517 ps). In the third the
-builder reported a largest slew of 1.9 ns at a register (CTS-0901), so its tree was not usable.
+The last row calibrates the others: the same estimate reads the final layout's latest register
+at 2.830 ns, 0.224 ns under the 3.054 ns that the clock script measures on sign-off's
+parasitics. Every variant is worse than the final layout by the same estimate, the best (copies
+of four, builder run as in the clock tree stage) by 0.29 ns. The builder's own report agrees: it
+gave the final layout's tree a latency of 2.470 to 2.632 ns (CTS-0901 in the clock tree stage's
+log) and the split trees 2.615 to 2.920 ns (copies of eight) and 2.452 to 2.885 ns (copies of
+four). A first version with the gated nets given to the builder was also routed and repaired, and
+stopped at its 30-minute limit during the second detailed routing; it was not measured.
 
-Run C made the same split in the flow's tree stage, where the builder gets no net list and
-balances gated branches itself, and read about 2.99 ns by scaling. Why the ECO's variants come
-out so much worse was not found here. Two differences stand out and were not measured one by
-one: the ECO has to name the trunk's end to keep the trunk, and with a net list the builder
-treats gated branches differently; and the copies are legalised with every old cell locked,
-which may put some far from their groups. G is not adopted, and the gate split on the frozen layout
-was not taken further.
+What the script measured about the groups: the registers of one row gate span 2,650 to
+3,530 um (half-perimeter of their box), and those of one gate are not near each other, so the
+1,280 groups of eight that halving makes still span 341 um at the median, 663 um at the 90th
+percentile and up to 1,424 um. Legalisation with every old cell locked moved the copies by
+18.7 um at the median and up to 465 um. A copy of ``sg13g2_slgcp_1``, the kit's only clock gate
+cell, drives such a group alone in the second variant; a tree below a copy took about 0.5 ns in
+the first (CTS-0901 for one such net: 508 to 517 ps); in the third the builder reported a largest
+slew of 1.9 ns at a register, so that tree was not usable.
+
+Run C's 3.135 ns with the derate (about 2.99 without, by scaling) came from the flow, from the
+placed database on, with the kit's via resistance in every stage, and was measured routed; G starts from the
+final layout, and no variant of it comes near. The split therefore gains nothing on this
+placement, where a gate's registers lie far apart. G is not adopted, and the gate split on the
+frozen layout was not taken further.

@@ -272,12 +272,12 @@ router's count. Area is the flow's design area, macros included and fill left ou
      - `Clock insertion <clock_insertion.rst>`_ (fifth round; 3.054 to 3.018 ns, not adopted)
    * - G: clock gates split by location, tree below the trunk built again, ECO on the final database
      - scratch
-     - -2.176 to -2.899 (global route, three variants)
-     - -0.519 to -1.846 (global route)
-     - 11,470 tree buffers removed, 1,200 gate copies
+     - -2.034 to -3.781 (global route, five variants)
+     - -0.134 to -1.846 (global route)
+     - 11,470 tree buffers removed, 1,200 or 2,480 gate copies
      - not routed
      - not kept
-     - `Clock insertion <clock_insertion.rst>`_ (sixth round; latest register 3.710 to 5.142 ns at global route, not adopted)
+     - `Clock insertion <clock_insertion.rst>`_ (sixth round; latest register 3.121 to 5.142 ns at global route, where the final layout reads 2.830; not adopted)
 
 A CI rehearsal of commit 4b9da8f in a fresh clone with an empty HOME ran ``make test`` with its
 eight steps in 29 min 30 s: 8 passed, 0 failed (mutants open under their pending row, 20 of 30),
