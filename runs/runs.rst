@@ -289,6 +289,7 @@ with the ECO configuration, passed 8 of 8 in 33 and 32 minutes beside the releas
 script's change, passed 8 of 8 in 35 minutes beside a sign-off run of the ``rtl`` check. One of
 commit ae2d553, with the tests of mutant survivors 11 and 30, passed 8 of 8 in 34 min 25 s beside a
 sign-off run of the ECO configuration's bench, coverage and mutant groups (24 of 30, ``runs/mutants_fifth.rst``);
-its own mutant step caught 24 of 30 in the frozen RTL's draw.
+its own mutant step caught 24 of 30 in the frozen RTL's draw. One of commit 677b27d, after the third whole
+sign-off and clock runs F and G, passed 8 of 8 in 25 min 34 s (24 of 30 in its mutant step).
 
 Area and cell counts of the routed layouts are in the whole sign-off record.

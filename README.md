@@ -140,10 +140,10 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off's lock, design, bench, coverage and mutant checks on the frozen RTL, the flow
 at full size through detailed routing and the trunk ECO, the floorplan and route checks, the early
 sign-off, and equivalence of the synthesized and the routed netlist, and ends on a count of passed
-and failed steps. A rehearsal of commit ae2d553 (the tests of mutant survivors 11 and 30) in a
-fresh clone with an empty HOME passed all eight steps in 34 minutes (mutants open under their row,
-24 of 30), beside a sign-off run of the bench, coverage and mutant groups; the commits after it
-change only documents, run records and the pending list's text.
+and failed steps. A rehearsal of commit 677b27d (after the third whole sign-off and clock runs F
+and G) in a fresh clone with an empty HOME passed all eight steps in 25 min 34 s (mutants open
+under their row, 24 of 30), with the machine otherwise idle but for short clock trials; the commits
+after it change only documents, run records, clock-trial patches and the pending list's text.
 
 It needs the IHP SG13G2 kit in `$PDK_ROOT`, the tools listed in `tools/README.rst`, GNU patch, and
 the machine's `signoff` command, which is the project's sign-off. `make signoff` rebuilds to GDS and
