@@ -364,6 +364,7 @@ slew of 1.9 ns at a register, so that tree was not usable.
 
 Run C's 3.135 ns with the derate (about 2.99 without, by scaling) came from the flow, from the
 placed database on, with the kit's via resistance in every stage, and was measured routed; G starts from the
-final layout, and no variant of it comes near. The split therefore gains nothing on this
-placement, where a gate's registers lie far apart. G is not adopted, and the gate split on the
+final layout, and no variant of it comes near. The split, as tried here, gains nothing on this
+placement; the spread of each gate's registers is the likeliest reason, but it was not shown to
+be the cause. G is not adopted, and the gate split on the
 frozen layout was not taken further.

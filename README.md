@@ -96,8 +96,8 @@ Open (mutants and the clock in `signoff/pending` with their figures):
   moves 15 late gates' clock pins up the tree, reached 3.018 ns with 5,132 hold buffers and is
   not adopted. Run G, the split of every gate into copies as an ECO with the tree below the trunk
   built again, came out worse in all five variants at global route (the best 0.29 ns later than
-  the final layout by the same estimate), because a gate's registers lie far apart on this
-  placement.
+  the final layout by the same estimate); a gate's registers lie far apart on this placement,
+  the likeliest reason, not shown to be the cause.
 - release 1.0 was made from the build of e6a4c38 with its verdict, **not signed off** (`doc/release.rst`).
 
 Weaknesses found and not fixed: the flow's estimates carry the stock via resistance (2 ohm a cut
