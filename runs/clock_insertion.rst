@@ -299,6 +299,14 @@ the load that each new branch puts on nets that other registers share, so the ch
 gate into copies placed at its registers (run C's idea as an ECO), which removes the upper stages
 of the trees below the gates.
 
+E's sizing was then run on F's result (``flow/eco_clock.tcl`` of both patches applied together,
+aim 2.97 ns): 58 registers later than the aim gave 61 buffers to make ``sg13g2_buf_16``, 522 cells
+were resized or moved and 1,077 nets routed again. The clock script read 3.041 ns and 0.530 ns of
+skew at the slow corner, worse than F alone: ``g_slot[1].g_row[1].g_full.full[13]`` went from 3.018
+to 3.041 ns, as the same register did in run E, while every other sink stayed at 3.008 ns or less
+(bank 6's clock pin the next). Setup -0.006 and hold +0.062 ns in the ECO's own extraction. Not
+adopted.
+
 Sixth round: the gate split as an ECO (run G)
 ---------------------------------------------
 
