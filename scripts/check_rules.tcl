@@ -321,16 +321,62 @@ for {set index 1} {$index < [llength $tracks]} {incr index} {
         break
     }
 }
+
+# The macros' own Metal4, pins and obstructions in their placed orientation
 set macro_boxes {}
+set macro_own {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
     set box [$inst getBBox]
     lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set transform [$inst getTransform]
+    set shapes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] { lappend shapes {*}[$mpin getGeometry] }
+    }
+    set own {}
+    foreach shape $shapes {
+        if {[$shape getTechLayer] ne $reserved} continue
+        set corners {}
+        foreach {x y} [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {
+            set point [odb::new_Point $x $y]
+            $transform apply $point
+            lappend corners [$point getX] [$point getY]
+        }
+        lassign $corners ax ay bx by
+        lappend own [list [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
+    }
+    lappend macro_own $own
 }
 
-# Where a shape overlaps a reserved track: "", "macro" when every overlap lies in a macro footprint, or "logic"
+# Reserved tracks that a macro's own Metal4 leaves free over its whole height, as {macro,track}
+set free_tracks {}
+set free_count 0
+set macro 0
+foreach box $macro_boxes own $macro_own {
+    lassign $box mx1 - mx2
+    set first [expr {max(0, ($mx1 - $half - $origin) / $period + 1)}]
+    set last [expr {min($last_track, ($mx2 + $half - $origin + $period - 1) / $period - 1)}]
+    for {set track $first} {$track <= $last} {incr track} {
+        set x [expr {$origin + $track * $period}]
+        set free 1
+        foreach shape $own {
+            lassign $shape x1 - x2
+            if {$x + $half > $x1 && $x - $half < $x2} { set free 0; break }
+        }
+        if {$free} {
+            dict set free_tracks $macro,$track 1
+            incr free_count
+        }
+    }
+    incr macro
+}
+
+# Where a shape overlaps a reserved track: "" when it does not, "logic" when any overlap lies
+# outside the macro footprints, else "free" when one lies on a track its macro leaves free, else "macro"
 proc reserved_overlap {x1 y1 x2 y2} {
-    global origin period half last_track macro_boxes
+    global origin period half last_track macro_boxes free_tracks
     set first [expr {max(0, ($x1 - $half - $origin) / $period + 1)}]
     set last [expr {min($last_track, ($x2 + $half - $origin + $period - 1) / $period - 1)}]
     set where ""
@@ -339,18 +385,24 @@ proc reserved_overlap {x1 y1 x2 y2} {
         if {$x1 >= $x + $half || $x2 <= $x - $half} continue
         set strip_x1 [expr {max($x1, $x - $half)}]
         set strip_x2 [expr {min($x2, $x + $half)}]
-        set covered 0
+        set inside ""
+        set macro 0
         foreach box $macro_boxes {
             lassign $box mx1 my1 mx2 my2
-            if {$strip_x1 >= $mx1 && $strip_x2 <= $mx2 && $y1 >= $my1 && $y2 <= $my2} { set covered 1; break }
+            if {$strip_x1 >= $mx1 && $strip_x2 <= $mx2 && $y1 >= $my1 && $y2 <= $my2} { set inside $macro; break }
+            incr macro
         }
-        if {!$covered} { return logic }
-        set where macro
+        if {$inside eq ""} { return logic }
+        if {[dict exists $free_tracks $inside,$track]} {
+            set where free
+        } elseif {$where eq ""} {
+            set where macro
+        }
     }
     return $where
 }
 
-set counts [dict create logic 0 macro 0 macro_own 0]
+set counts [dict create logic 0 free 0 macro 0 macro_own 0]
 set metal4_shapes 0
 foreach net [$block getNets] {
     set wire [$net getWire]
@@ -362,7 +414,7 @@ foreach net [$block getNets] {
             set where [reserved_overlap $x1 $y1 $x2 $y2]
             if {$where eq ""} continue
             dict incr counts $where
-            if {$where eq "logic"} { lappend problems "[$net getName]: $kind [box_um [list $x1 $y1 $x2 $y2]]" }
+            if {$where in {logic free}} { lappend problems "[$net getName]: $kind [box_um [list $x1 $y1 $x2 $y2]][expr {$where eq "free" ? " over a macro" : ""}]" }
         }
     }
     foreach swire [$net getSWires] {
@@ -385,42 +437,21 @@ foreach net [$block getNets] {
                 set where [reserved_overlap $x1 $y1 $x2 $y2]
                 if {$where eq ""} continue
                 dict incr counts $where
-                if {$where eq "logic"} { lappend problems "[$net getName]: $kind [box_um [list $x1 $y1 $x2 $y2]]" }
+                if {$where in {logic free}} { lappend problems "[$net getName]: $kind [box_um [list $x1 $y1 $x2 $y2]][expr {$where eq "free" ? " over a macro" : ""}]" }
             }
         }
     }
 }
 
 # The macros' own pins and obstructions, which the rule does not count
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} continue
-    set own {}
-    foreach iterm [$inst getITerms] {
-        foreach shape [$iterm getGeometries] {
-            lassign $shape layer rect
-            if {[$layer getName] eq $reserved_layer} { lappend own [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] }
-        }
-    }
-    set transform [$inst getTransform]
-    foreach box [$master getObstructions] {
-        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $reserved_layer} continue
-        set corners {}
-        foreach {x y} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
-            set point [odb::new_Point $x $y]
-            $transform apply $point
-            lappend corners [$point getX] [$point getY]
-        }
-        lassign $corners ax ay bx by
-        lappend own [list [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
-    }
+foreach own $macro_own {
     foreach box $own {
         if {[reserved_overlap {*}$box] ne ""} { dict incr counts macro_own }
     }
 }
 if {!$routed} { set problems [linsert $problems 0 "cannot run: no net in the DEF has a routed wire"] }
-verdict reserved_tracks [dict get $counts logic] \
-    "(in the logic area, of $metal4_shapes routed $reserved_layer shapes on [expr {$last_track + 1}] reserved tracks; inside macro footprints [dict get $counts macro] routed shapes and [dict get $counts macro_own] of the macros' own pin and obstruction shapes, not counted)" \
+verdict reserved_tracks [expr {[dict get $counts logic] + [dict get $counts free]}] \
+    "(in the logic area [dict get $counts logic] and over macros on free tracks [dict get $counts free], of $metal4_shapes routed $reserved_layer shapes on [expr {$last_track + 1}] reserved tracks, $free_count crossings of a macro that its own $reserved_layer leaves free; inside macro footprints on tracks the macro covers [dict get $counts macro] routed shapes and [dict get $counts macro_own] of the macros' own pin and obstruction shapes, not counted)" \
     $problems
 
 if {$failures} {
