@@ -26,6 +26,43 @@ $memory setOrient R0
 $memory setLocation [dbu 160] [dbu 60]
 $memory setPlacementStatus FIRM
 
+# Reserved Metal4 tracks that the macro's own Metal4 leaves free over its whole height
+proc free_reserved_tracks {inst} {
+    global reserved_layer reserved_every
+    set layer [[[ord::get_db] getTech] findLayer $reserved_layer]
+    set half [expr {[$layer getWidth] / 2}]
+    set transform [$inst getTransform]
+    set shapes [[$inst getMaster] getObstructions]
+    foreach mterm [[$inst getMaster] getMTerms] {
+        foreach mpin [$mterm getMPins] { lappend shapes {*}[$mpin getGeometry] }
+    }
+    set spans {}
+    foreach shape $shapes {
+        if {[$shape getTechLayer] ne $layer} continue
+        set xs {}
+        foreach {x y} [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {
+            set point [odb::new_Point $x $y]
+            $transform apply $point
+            lappend xs [$point getX]
+        }
+        lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+    }
+    set box [$inst getBBox]
+    set free {}
+    set tracks [[[ord::get_db_block] findTrackGrid $layer] getGridX]
+    for {set index 0} {$index < [llength $tracks]} {incr index $reserved_every} {
+        set x [lindex $tracks $index]
+        if {$x - $half < [$box xMin] || $x + $half > [$box xMax]} continue
+        set covered 0
+        foreach span $spans {
+            lassign $span x1 x2
+            if {$x + $half > $x1 && $x - $half < $x2} { set covered 1; break }
+        }
+        if {!$covered} { lappend free $x }
+    }
+    return $free
+}
+
 # Standard cells by row and site
 set rows [lsort -integer -index 0 [lmap row [$block getRows] { list [lindex [$row getOrigin] 1] [lindex [$row getOrigin] 0] [$row getOrient] }]]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -208,6 +245,14 @@ if {$case ne "no_wires"} {
             $encoder newPath [layer Metal4] ROUTED
             $encoder addPoint [lindex $m4_tracks 101] [dbu 50.0]
             $encoder addRect [dbu -0.6] [dbu -0.1] [dbu 0.1] [dbu 0.1]
+        }
+        if {$case eq "reserved_macro" && $name eq "q0"} {
+            # Metal4 over the macro on the first reserved track that its own Metal4 leaves free
+            set free [free_reserved_tracks $memory]
+            if {![llength $free]} { error "no reserved track is free over u_mem" }
+            $encoder newPath [layer Metal4] ROUTED
+            $encoder addPoint [lindex $free 0] [dbu 80.0]
+            $encoder addPoint [lindex $free 0] [dbu 90.0]
         }
         $encoder end
     }

@@ -23,7 +23,7 @@ expect() {
     fi
 }
 
-for case in clean trunk_metal2 padding reserved no_wires no_clock no_tree; do
+for case in clean trunk_metal2 padding reserved reserved_macro no_wires no_clock no_tree; do
     if ! CASE=$case OUT=$out openroad -exit -no_init tests/layout/make_case.tcl > "$out/make_$case.log" 2>&1; then
         echo "cannot build the $case layout (see $out/make_$case.log)"
         exit 1
@@ -35,8 +35,11 @@ rules() { env DEF="$1" openroad -exit -no_init scripts/check_rules.tcl; }
 expect rules_clean 0 '^PASS padding 0 .*sg13g2_fill_1 1' rules "$out/clean.def"
 expect rules_trunk_metal2 1 '^FAIL clock_trunk_layers 2 ' rules "$out/trunk_metal2.def"
 expect rules_padding 1 '^FAIL padding 1 ' rules "$out/padding.def"
-expect rules_reserved 1 '^FAIL reserved_tracks 5 .*inside macro footprints 1 routed' rules "$out/reserved.def"
+expect rules_reserved 1 '^FAIL reserved_tracks 5 \(in the logic area 5 and over macros on free tracks 0,.*tracks the macro covers 1 routed' rules "$out/reserved.def"
 expect rules_reserved_patch 1 '^     q0: patch \(48\.36 49\.90\) \(49\.06 50\.10\)' rules "$out/reserved.def"
+expect rules_reserved_macro 1 '^FAIL reserved_tracks 1 \(in the logic area 0 and over macros on free tracks 1,' rules "$out/reserved_macro.def"
+expect rules_reserved_macro_line 1 '^     q0: segment \(180\.86 79\.90\) \(181\.06 90\.10\) over a macro$' rules "$out/reserved_macro.def"
+expect blockages_over_macro 0 'carried across macros on 7 tracks they leave free' cat "$out/make_reserved_macro.log"
 expect rules_no_wires 1 'cannot run: no net in the DEF has a routed wire' rules "$out/no_wires.def"
 expect rules_no_clock 1 'cannot run: no net on port clk' rules "$out/no_clock.def"
 expect rules_no_def 2 'cannot run, no readable DEF' rules "$out/missing.def"
