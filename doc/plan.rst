@@ -739,6 +739,13 @@ The manufacturability rules are applied by ``flow/rules.tcl`` from the kit's tec
 Clock nets above the leaves are routed on Metal4 and Metal5 only. Cells with five or more signal
 pins get one site of padding on each side. Every fourth Metal4 track across the block is blocked for
 the chip's feed-throughs, with the grid's via stacks kept off those tracks. Over an SRAM the macro's
-own obstruction already covers Metal4, so no feed-through can pass there, whatever the block does.
-``scripts/check_rules.tcl`` measures all three rules on the routed database and reports the reserved
-tracks inside macro footprints apart from those in the logic area.
+own Metal4 pins and obstructions cover 747.04 um of the 784.48 um width of a 1024 x 64 macro and
+395.84 um of the 416.64 um of a 512 x 32 or 256 x 32 macro. The rest is gaps of 0.26 um, and a
+reserved track that falls in one is free over the whole height of the macro. In the present
+floorplan this holds for 5 or 6 of the 408 or 409 reserved tracks over each 1024 x 64 macro and
+for 6 of the 217 over each line buffer, 62 crossings in all. The flow blocks these tracks over the
+macros as well. Note that a 0.26 um gap cannot hold a 0.20 um wire with the 0.21 um Metal4
+spacing, so a legal wire of the block or the chip cannot use such a track anyway.
+``scripts/check_rules.tcl`` measures all three rules on the routed database. It counts routed
+shapes on the free tracks over the macros as violations, as in the logic area, and reports those
+on reserved tracks that a macro covers apart.
