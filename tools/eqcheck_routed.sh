@@ -1,12 +1,17 @@
 #!/bin/sh
-# Proves the routed netlist equal to the RTL in functional mode: tools/eqcheck_routed.sh WORK NETLIST STAGES P RTL..
-# Scan is held off and the chain outputs, which the RTL ties low, are left out of both sides.
+# Proves the routed netlist equal to the RTL in functional mode, in two steps:
+# tools/eqcheck_routed.sh WORK NETLIST PLACED STAGES P RTL..
+# eqcheck pairs no copy of a clock gate with the RTL, so the placed netlist, which has no clock tree
+# and no gate copies yet, is proved equal to the RTL, and the routed netlist equal to the placed one
+# register by register, with copies of clock gates allowed. Scan is held off and the chain outputs,
+# which the RTL ties low, are left out of every side.
 set -eu
 work=$(realpath -m "$1")
 netlist=$2
-stages=$3
-param_p=$4
-shift 4
+placed=$3
+stages=$4
+param_p=$5
+shift 5
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 libs="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 for size in 1024x64 512x32 256x32; do
@@ -22,9 +27,12 @@ gatesyn ref --top rybnikon_trk $lib_args -G P=$param_p --remove-port scan_out \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
 
 # Fill cells out, scan_out an inner wire
-sed -e '/^ *sg13g2_fill_[0-9]* /d' \
-    -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
-    -e '/^    scan_out,$/d' "$netlist" > "$work/in/net.v"
+strip() {
+    sed -e '/^ *sg13g2_fill_[0-9]* /d' \
+        -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
+        -e '/^    scan_out,$/d' "$1" > "$2"
+}
+strip "$placed" "$work/in/net.v"
 cp -r "$(realpath "$stages")" "$work/in/stages"
 
 lib_list=$(for lib in $libs; do printf "'%s', " "$lib"; done)
@@ -48,4 +56,28 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
 cd "$work"
+eqcheck --config job.yaml
+
+# Placed against routed, register by register
+mkdir -p "$work/routed/in"
+strip "$work/in/net.v" "$work/routed/in/placed.v"
+strip "$netlist" "$work/routed/in/net.v"
+cat > "$work/routed/job.yaml" <<JOB
+input_paths:
+  - ['in/placed.v']
+  - ['in/net.v']
+verilog_design1_top: 'rybnikon_trk'
+verilog_design2_top: 'rybnikon_trk'
+liberty_files: [${lib_list%, }]
+registers: paired
+cloned_gates: allow
+clock: ['clk', 'pix_clk']
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+threads: 4
+budget_wall_s: 3600
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+JOB
+cd "$work/routed"
 eqcheck --config job.yaml

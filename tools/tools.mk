@@ -18,10 +18,10 @@ EQ_DIR = $(BUILD)/eqcheck
 EQ_TOOL_INPUTS := tools/eqcheck.sh
 EQ_RUN = tools/eqcheck.sh $(EQ_DIR) $(NETLIST) $(SYNTH_DIR)/stages $(P) $(RTL)
 
-# Equivalence of the routed netlist with the RTL, scan held off
+# Equivalence of the routed netlist with the RTL through the placed one, scan held off
 EQ_ROUTED_DIR = $(BUILD)/eqcheck_routed
 EQ_ROUTED_TOOL_INPUTS := tools/eqcheck_routed.sh
-EQ_ROUTED_RUN = tools/eqcheck_routed.sh $(EQ_ROUTED_DIR) $(FINAL).v $(SYNTH_DIR)/stages $(P) $(RTL)
+EQ_ROUTED_RUN = tools/eqcheck_routed.sh $(EQ_ROUTED_DIR) $(FINAL).v $(LAYOUT_DIR)/4_placed.v $(SYNTH_DIR)/stages $(P) $(RTL)
 
 # Four-state simulation of the reset from X, and the scan shift simulation
 XRESET_RUN := tools/xreset.sh
