@@ -54,14 +54,15 @@ place: floorplan
 	@cat $(REPORTS)/placed_wns.rpt
 
 cts: place
-	$(STAGE) cts --in $(LAYOUT_DIR)/4_placed.odb $(FLOW_CORNERS) flow/clock_tree.tcl \
+	$(STAGE) cts --in $(LAYOUT_DIR)/4_placed.odb $(FLOW_CORNERS) flow/clock_tree.tcl flow/clock_trunk.tcl \
+	    flow/clock_distribution.tcl \
 	    --out $(LAYOUT_DIR)/5_cts.odb $(LAYOUT_DIR)/5_cts.def --log $(LAYOUT_DIR)/5_cts.log -- \
 	    env IN_DB=$(LAYOUT_DIR)/4_placed.odb OUT_DB=$(LAYOUT_DIR)/5_cts.odb OUT_DEF=$(LAYOUT_DIR)/5_cts.def \
 	    REPORTS=$(REPORTS) $(LAYOUT_RUN) flow/clock_tree.tcl
 	@cat $(REPORTS)/cts_wns.rpt
 
 route: cts
-	$(STAGE) grt --in $(LAYOUT_DIR)/5_cts.odb $(FLOW_CORNERS) flow/global_route.tcl \
+	$(STAGE) grt --in $(LAYOUT_DIR)/5_cts.odb $(FLOW_CORNERS) flow/global_route.tcl flow/clock_balance.tcl \
 	    --out $(LAYOUT_DIR)/6_grt.odb --log $(LAYOUT_DIR)/6_grt.log -- \
 	    env IN_DB=$(LAYOUT_DIR)/5_cts.odb OUT_DB=$(LAYOUT_DIR)/6_grt.odb \
 	    REPORTS=$(REPORTS) $(LAYOUT_RUN) flow/global_route.tcl
@@ -75,9 +76,9 @@ route: cts
 	    env IN_DB=$(LAYOUT_DIR)/7_routed.odb OUT_STEM=$(ROUTED) \
 	    REPORTS=$(REPORTS) $(LAYOUT_RUN) flow/finish.tcl
 	@cat $(REPORTS)/final_wns.rpt
-	DEF=$(ROUTED).def openroad -exit -no_init scripts/check_rules.tcl > $(REPORTS)/rule_check_routed.log 2>&1; \
+	DEF=$(ROUTED).def LIST_LIMIT=100000 openroad -exit -no_init scripts/check_rules.tcl > $(REPORTS)/rule_check_routed.log 2>&1; \
 	    test $$? -le 1 && grep -q '^PASS padding' $(REPORTS)/rule_check_routed.log
-	$(STAGE) eco --in $(ROUTED).odb $(REPORTS)/rule_check_routed.log $(FLOW_CORNERS) flow/eco_trunk.tcl \
+	$(STAGE) eco --in $(ROUTED).odb $(REPORTS)/rule_check_routed.log $(FLOW_CORNERS) flow/eco_trunk.tcl scripts/check_rules.tcl \
 	    --out $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef --log $(LAYOUT_DIR)/9_eco.log -- \
 	    env IN_DB=$(ROUTED).odb OUT_STEM=$(FINAL) RULE_LOG=$(REPORTS)/rule_check_routed.log \
 	    REPORTS=$(REPORTS) $(LAYOUT_RUN) flow/eco_trunk.tcl
@@ -175,7 +176,10 @@ equivalence: synth
 	@tail -3 $(BUILD)/equivalence.log
 
 equivalence-routed: route
-	$(STAGE) equivalence_routed --in $(FINAL).v $(RTL) $(EQ_ROUTED_TOOL_INPUTS) --out $(EQ_ROUTED_DIR)/report.json \
+	env IN_DB=$(LAYOUT_DIR)/4_placed.odb OUT_V=$(LAYOUT_DIR)/4_placed.v $(LAYOUT_RUN) scripts/write_netlist.tcl \
+	    > $(LAYOUT_DIR)/4_placed_netlist.log 2>&1
+	$(STAGE) equivalence_routed --in $(FINAL).v $(LAYOUT_DIR)/4_placed.v $(RTL) $(EQ_ROUTED_TOOL_INPUTS) \
+	    --out $(EQ_ROUTED_DIR)/routed/report.json \
 	    --log $(BUILD)/equivalence_routed.log -- $(EQ_ROUTED_RUN)
 	@tail -3 $(BUILD)/equivalence_routed.log
 

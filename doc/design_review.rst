@@ -124,6 +124,76 @@ Rybnikon-TRK interface document and the Rybnikon-TRK plan.
        budgeted before the floorplan (plan, Pipeline and throughput, and Size and P)
      - bench runs ``dense`` and ``converge``
 
+Clock distribution
+------------------
+
+The clock insertion missed its limit on every tree that the tree builder grew from the trunk's end
+(runs/clock_insertion.rst), so the plan's clocking was changed to a distribution of our own with
+copied row gates and a balance step (plan, Clocks, resets and test). That plan was reviewed again
+from the block requirements and the plan alone. The rows below give what the review showed and
+what the flow now does about it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CK1
+     - the balance step counted 0.09 ns for each ``sg13g2_buf_4`` of a pad chain, where the kit's
+       tables give at least 0.108 ns at the slow corner and the routed chains took 0.13 to 0.15 ns,
+       so padded trees overshot the latest sink, and with a window of 0.40 ns the rest of the
+       0.6 ns skew limit was too small for what the estimate does not see
+     - high
+     - 0.13 ns a buffer, a window of 0.30 ns, a count rounded to the nearest buffer and capped so
+       that no padded tree passes the latest register
+     - the clock script on the routed layout (runs/clock_insertion.rst, run H)
+   * - CK2
+     - an SRAM clock pin that hangs high in its tap's tree was the earliest sink of that tree, so
+       the balance step padded the whole tree to lift it; bank 5 was then clocked 0.45 ns after
+       the read registers of fetch pair 2 and their setup failed by 0.113 ns
+     - high
+     - SRAM clock pins hang only below a register tap and are left out of the pad count, so they
+       keep their lead over the registers of their tree
+     - the flow's routed slack and sign-off's ``slack``; run H
+   * - CK3
+     - the routed netlist holds about 2,500 copies of the 80 row gates, which have no partner in
+       the RTL, so a register-by-register proof cannot pair the registers behind them
+     - medium
+     - the routed equivalence job reads the kit's clock gates as enables; sign-off's ``equiv``
+       and ``rtl`` prove clock gates as enables of their own
+     - ``make equivalence-routed``; sign-off's ``equiv`` and ``rtl``
+   * - CK4
+     - the outline was sized before the gate copies existed, and 2,600 copies of 30.8 um2 each
+       add about 0.08 mm2
+     - low
+     - none: the outline is frozen, and utilization after the tree rose from 68.4 % to 69.5 %,
+       below what routed before
+     - ``goals`` and ``placement`` in sign-off
+   * - CK5
+     - hold repaired before the balance step no longer holds once taps move by up to a few pad
+       buffers, also on scan shift paths between taps
+     - medium
+     - the balance step runs at global route ahead of the stage's setup and hold repair, and the
+       routed repair follows on extracted wires; sign-off times hold in both modes
+     - sign-off's ``slack`` in both modes at the fast corner
+   * - CK6
+     - at double width and spacing, the router reaches some clock pins through Metal3 pieces of
+       2 to 3.4 um, over the rule script's 2 um allowance for pin access
+     - medium
+     - the trunk ECO routes such nets again with default widths, moves the cells at those pins,
+       and repeats on the rule check of each round, three rounds at most
+     - the rule script on the final layout
+   * - CK7
+     - the plan held ``scan_en`` and ``test_mode`` by case analysis only in the shift mode, which
+       would leave the clock gates' test enables as free inputs in the functional mode
+     - low
+     - none needed: the functional constraints already hold both at 0, and the plan now says so
+     - ``sdc`` and ``constrained`` in sign-off
+
 Changes after RTL freeze
 ------------------------
 

@@ -665,17 +665,43 @@ Clocks, resets and test
 -----------------------
 
 ``clk`` enters at the southwest corner. A buffered trunk on Metal4 and Metal5 runs east along a
-corridor of 50 um kept free of macros at the south edge and up a spine in the centre column to the
-middle of the core, one ``sg13g2_buf_16`` every 1,000 um (five in all). The tree builder grows the
-rest of the tree from the top of the spine, with the branches behind the 80 clock gates balanced
-against the others, and every net above the leaves is held to Metal4 and Metal5. Its branches
-follow the sinks rather than the pair channels, so the plan's Metal5 branches along the channels
-are not drawn as such. The SRAM clock pins hang on the register tree two levels above the nearest
-register leaf, each through a buffer beside its pin, because a read takes 7.7 ns of the period at
-the slow corner and the capturing registers need the SRAM's edge about 0.3 ns before their own.
-Insertion delay is at most 3.0 ns and core skew at most 0.6 ns over the registers and the SRAM
-clock pins, both measured by ``scripts/check_clock.tcl`` on the routed database at every corner.
-``pix_clk`` has a small tree in the west region.
+corridor of 50 um kept free of macros at the south edge and up a spine in the centre column to just
+below the middle of the core, one ``sg13g2_buf_16`` every 1,000 um (four in all). At the slow
+corner it reaches the middle in about 0.75 ns, close to what a repeated Metal4 line over 3 mm can
+do.
+
+From the trunk's end a distribution of our own, in the form of an H-tree, spreads the clock over
+the core. The first level halves the core in x and the second in y, so that the long first branches
+(990 and 550 um) get a buffer each. Each of the next three levels cuts every region into four,
+which gives 16 x 16 tap regions of 247 x 136 um. Every level is a ``sg13g2_buf_16`` at the middle of
+its region, or at the centre of the region's sinks where the middle falls on a macro, and a region
+without sinks gets no buffer. The trunk and every net of the distribution carry a non-default rule
+of double width and double spacing on Metal4 and Metal5, to halve their resistance. Where the
+router then reaches a pin through more than a short Metal3 jog, the trunk ECO routes that net again
+with default widths. Each tap region
+has up to two taps: one drives the region's free-running registers, the other the region's copies
+of the template row gates. The tree builder works only below the taps, and balances only within the
+tree of one tap.
+
+The 80 template row gates each gate a row of about 120 registers, and the placer spreads a row over
+most of the core, because the registers of one bit position in all 80 rows share the write bus and
+the read multiplexer. Each row gate is therefore copied once for each group of at most eight of its
+registers that lie in one tap region, and the copy is placed at the group's centre and drives it
+without a tree. The original gate serves the first group, so its name stays in the netlist. This
+gives about 2,600 gate copies. The gate tap of a dense region then drives up to about 240 copies, so
+its tree is three or four levels deep, and the gated registers are the latest sinks. A balance step
+at global route evens the taps out: from the estimated arrivals, each tap whose earliest register
+lies more than 0.30 ns before the latest register of the whole clock gets a chain of
+``sg13g2_buf_4`` ahead of it, one for each 0.13 ns (what a routed pad buffer takes at the slow
+corner), but never so many that its own latest register passes the latest of all. The balance is
+done before the stage's setup and hold repair, which then works on the padded tree.
+
+The SRAM clock pins hang on the tree below a register tap, two levels above the nearest register
+leaf, each through a buffer beside its pin, because a read takes 7.7 ns of the period at the slow
+corner and the capturing registers need the SRAM's edge before their own. The balance step leaves
+them out of its count, so that they move with their tap and keep their lead. Insertion delay is at most 3.0 ns and core skew at most 0.6 ns over
+the registers and the SRAM clock pins, both measured by ``scripts/check_clock.tcl`` on the routed
+database at every corner. ``pix_clk`` has a small tree in the west region.
 
 Each reset is asserted asynchronously and released by ``trk_reset_sync`` (two flops) in its own
 domain, and also in the other domain for the pixel FIFOs. The FIFOs carry Gray-coded pointers
@@ -687,8 +713,8 @@ Scan is full and mux-D. Flops are swapped to scan flops after the floorplan and 
 after the first global placement, into 15 chains on ``clk`` and one on ``pix_clk``, so that no
 chain changes clock and no lockup latch is needed. No chain ends on the first stage of a
 synchronizer. Clock gates are sg13g2_slgcp_1 behind ``trk_clock_gate``, with the test enable
-driven by ``scan_en``. In the ``shift`` mode both clocks run at 40 ns and ``scan_en`` and
-``test_mode`` are held by case analysis.
+driven by ``scan_en``. In the functional mode ``scan_en`` and ``test_mode`` are held at 0 by case
+analysis. In the ``shift`` mode both clocks run at 40 ns and both are held by case analysis as well.
 
 Floorplan
 ---------

@@ -14,11 +14,12 @@ foreach inst [$block getInsts] {
 }
 
 source flow/clock_trunk.tcl
+source flow/clock_distribution.tcl
 
-# Tree below the trunk and the pixel clock's own. The builder keeps the trunk, which is
-# dont_touch, and balances the branches behind the clock gates against the rest.
+# Trees below the taps, and the pixel clock's own
 set tree_args [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter]
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -clk_nets [concat $tap_nets [[[$block findBTerm pix_clk] getNet] getName]]]
 if {[info exists ::env(CLOCK_TREE_HOOK)]} { source $::env(CLOCK_TREE_HOOK) }
 clock_tree_synthesis {*}$tree_args
 
@@ -39,6 +40,16 @@ proc buffered_nets {root} {
         }
     }
     return $found
+}
+
+# Nets of the trees below the register taps, where the balance at global route delays them as well
+proc below_register_tap {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} continue
+        set name [[$iterm getInst] getName]
+        return [expr {![string match clk_trunk_* $name] && (![string match clk_dist_* $name] || [string match *_reg $name])}]
+    }
+    return 0
 }
 
 proc register_loads {net} {
@@ -62,7 +73,8 @@ proc driver_distance {net x y} {
 
 # SRAM clock pins join the tree two levels above the nearest register leaf, because a read
 # takes 7.7 ns of the 9.26 ns period at the slow corner and the capturing registers need the
-# SRAM's edge earlier than their own. Nets with a free place under the fanout limit qualify.
+# SRAM's edge earlier than their own. Nets below a register tap with a free place under the fanout
+# limit qualify.
 set dbu [$block getDbUnitsPerMicron]
 set macro_report [open $reports/macro_clocks.rpt w]
 set trees {}
@@ -91,6 +103,7 @@ foreach {inst root_name} $macro_clocks {
         set best_distance 0
         foreach {net depth} $tree {
             if {$depth != $level} continue
+            if {![below_register_tap $net]} continue
             if {[llength [$net getITerms]] > $clock_cluster_size} continue
             set distance [driver_distance $net $px $py]
             if {$best eq "" || $distance < $best_distance} {
@@ -123,6 +136,16 @@ close $macro_report
 
 detailed_placement
 global_connect
+
+# Trunk and distribution on double width and spacing, to halve their resistance
+create_ndr -name $clock_rule -width $clock_rule_layers -spacing $clock_rule_layers
+set ruled_nets [concat clk $distribution_nets $tap_nets]
+foreach inst [$block getInsts] {
+    if {[string match clk_trunk_buffer_* [$inst getName]]} { lappend ruled_nets [[[$inst findITerm X] getNet] getName] }
+}
+set ruled_nets [lsort -unique $ruled_nets]
+foreach net $ruled_nets { assign_ndr -ndr $clock_rule -net $net }
+puts "nets on $clock_rule: [llength $ruled_nets]"
 
 # Constraints again, with the tree
 set ::clock_tree_built 1

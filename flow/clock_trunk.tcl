@@ -27,7 +27,8 @@ for {set x [expr {[$pin_box xMin] + round(20 * $dbu)}]} {$x < $spine_x} {incr x 
 for {set y $corridor_y} {$y < $spine_top} {incr y $step} {
     lappend points $spine_x $y
 }
-lappend points $spine_x $spine_top
+# A last buffer close below the middle would add a stage and no reach
+if {$spine_top - [lindex $points end] > $step / 2} { lappend points $spine_x $spine_top }
 
 # Each buffer goes in behind the last, so the chain ends on the net that feeds every sink
 set trunk_net clk

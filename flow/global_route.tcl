@@ -14,6 +14,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $reports/grt_before_repair.rpt
 report_worst_slack -min -digits 3 >> $reports/grt_before_repair.rpt
+source flow/clock_balance.tcl
 
 # Repair, then route what the repair changed
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin

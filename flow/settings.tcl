@@ -96,6 +96,18 @@ set clock_max_skew 0.40
 set macro_clock_lead 2
 set hold_margin 0.08
 set macro_clock_buffer sg13g2_buf_8
+# Distribution from the trunk's end: halves in x, then in y, then quarters three times, to 16 x 16 taps
+set distribution_splits {x y xy xy xy}
+set distribution_buffer sg13g2_buf_16
+# Registers that one row gate copy drives without a tree
+set gate_group_size 8
+# Trees whose registers start earlier than this before the latest one get buffers ahead of their
+# tap, about clock_pad_delay each at the slow corner as routed
+set clock_balance_window 0.30
+set clock_pad_buffer sg13g2_buf_4
+set clock_pad_delay 0.13
+set clock_rule clock_double
+set clock_rule_layers {Metal4 *2 Metal5 *2}
 
 # Repair margins. Sign-off takes the slow corner's wires at 1.12 times the nominal capacitance that
 # the flow extracts, so limits and setup keep that much in hand.
@@ -108,6 +120,9 @@ set routing_adjustments {Metal2 0.40 Metal3 0.30 Metal4 0.15 Metal5 0.15}
 
 # Fill, without decap cells, which break the kit's Metal1 spacing rule beside some cells
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO on the routed database, rounds of trunk repair at most
+set eco_trunk_rounds 3
 
 # Extraction rules of the kit's flow
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

@@ -25,8 +25,9 @@ proc verdict {name count detail problems} {
     }
     incr failures
     puts "FAIL $name $count $detail"
-    foreach problem [lrange $problems 0 9] { puts "     $problem" }
-    if {[llength $problems] > 10} { puts "     and [expr {[llength $problems] - 10}] more" }
+    set shown [expr {[info exists ::env(LIST_LIMIT)] ? $::env(LIST_LIMIT) : 10}]
+    foreach problem [lrange $problems 0 $shown-1] { puts "     $problem" }
+    if {[llength $problems] > $shown} { puts "     and [expr {[llength $problems] - $shown}] more" }
 }
 
 # Routed shapes

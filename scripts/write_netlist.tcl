@@ -1,3 +1,3 @@
-# Gate-level netlist of a layout database, for the scan shift check
+# Gate-level netlist of a layout database
 read_db $::env(IN_DB)
 write_verilog $::env(OUT_V)
