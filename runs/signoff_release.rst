@@ -123,3 +123,36 @@ Before and after
    * - every other check
      - pass
      - pass, with the same figures
+
+The release bars on the final build of 3eb5852
+----------------------------------------------
+
+The ``rtl`` item above was meant to be run again alone under the release bars, but the command
+refuses that (``SIGNOFF ERROR: a release runs every check: drop --only``). So a whole release run
+(``signoff run signoff/rybnikon_trk_eco.toml --release -j 4`` with an output folder of its own)
+was made in a clean clone of commit 3eb5852, on the stages of its whole sign-off, the same layout
+byte for byte as above. It shared the machine with this round's layout runs and took 1 h 41 min.
+
+::
+
+    PASS  rtl          7 of 7 items passed, 5242 s
+          note: not a full proof: 2131 of 83214 compare points rest on 20000 random cycles
+    FAIL  mutants      1 of 2 items passed, 6063 s
+    SIGNOFF FAIL rybnikon_trk (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+Every check but ``mutants`` passes under the release bars, with the figures of the whole run of
+3a65b55 (``record`` 18 of 18). ``mutants`` fails because a release accepts no open item (24 of 30).
+The ``rtl`` check passes with the ``[[retimed]]`` entry for pair 5's row base, which no release run
+had judged before. Its ``points.txt`` lists the 2,131 points on random cycles and five RTL
+registers without a partner (``u_fetch.tag_6[14]``, ``[15]`` and ``q_c[2]`` to ``[4]``), and its
+folder holds only the plain reads of the RTL and the netlist, with no optimised read.
+
+This shows the cause of the failure of e6a4c38. Without the entry, pair 5's 3-bit row base
+``first``, which synthesis recodes into the 4-bit ``u_fetch.row_slot[5]``, stayed unpaired after
+the plain read, and the check then read the RTL a second time with optimisation. That reading
+flattens every unpacked array into one vector (``u_fetch.t0y[N]`` where the netlist has
+``u_fetch.t0y[i][j]``), so 1,727 RTL and 1,722 netlist registers lost their partners, among them
+``tpl_verdict``, ``px`` and the band writer's ``done_band``. With the entry every register of the
+plain read is paired or listed, no second read is made, and the check passes under the release
+bars. The entry is a real recoding by synthesis, and the routed equivalence job proves the whole
+netlist against the RTL, so it stays as it is and no other entry was added.
