@@ -7,8 +7,8 @@
 # which the RTL ties low, are left out of every side.
 set -eu
 work=$(realpath -m "$1")
-netlist=$2
-placed=$3
+netlist=$(realpath "$2")
+placed=$(realpath "$3")
 stages=$4
 param_p=$5
 shift 5
