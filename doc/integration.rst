@@ -130,8 +130,9 @@ Feed-throughs and the block's edge
 
 One Metal4 track in four stays free across the block for the chip's feed-throughs: the tracks at
 x = 0.48 + 1.92 k um (k = 0 to 2,071) of the Metal4 grid, which start at 0.48 um with a 0.48 um pitch.
-Over the SRAMs the macros' own obstructions close Metal4, so 1,255 of the 2,072 tracks are free
-over the whole height of the block and the rest between the SRAM stacks. The abstract shows exactly
+Over the SRAMs the macros' own Metal4 leaves only gaps of 0.26 um, too narrow for a legal wire, so
+1,255 of the 2,072 tracks are free over the whole height of the block and the rest between the
+SRAM stacks. The 62 reserved tracks that fall in such a gap are blocked over the macro as well. The abstract shows exactly
 these tracks free, and obstructs the rest of Metal4 only where the block uses it. TopMetal2 is free
 everywhere.
 

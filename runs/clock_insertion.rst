@@ -376,3 +376,89 @@ final layout, and no variant of it comes near. The split, as tried here, gains n
 placement; the spread of each gate's registers is the likeliest reason, but it was not shown to
 be the cause. G is not adopted, and the gate split on the
 frozen layout was not taken further.
+
+Seventh round: a distribution of our own (run H)
+------------------------------------------------
+
+Run H changes the flow itself from the clock tree stage on, so it is a new layout, and the plan's
+clocking was changed and reviewed first (plan, Clocks, resets and test; design review, Clock
+distribution). The flow now takes the via resistance of the technology LEF (20 ohm a cut on Via1
+to Via4, in place of the estimate files' 2 ohm) in every stage. From the trunk's end an H-tree of
+``sg13g2_buf_16`` (halves in x and y, then three levels of quarters) reaches 16 x 16 tap regions of
+247 x 136 um, on a rule of double width and spacing on Metal4 and Metal5. Each row gate is copied
+for every group of at most eight of its registers within one tap region, and the tree builder
+builds only below the taps. Placement is unchanged in design, and was run again with the new via
+resistance.
+
+Each variant was judged first at global route, with the latest register's clock arrival read
+without the derate on the router's estimated wires (the final layout of 3a65b55 reads 2.830 ns
+that way, against 3.054 ns on sign-off's parasitics), and the last ones routed and read by the
+clock script on the flow's own extraction with sign-off's slow capacitance factor of 1.12:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - variant
+     - global route estimate
+     - routed, clock script (slow)
+   * - H1: one tap a region, every gate copy given its own tree by the builder
+     - latest register 3.715 ns, 723 registers over 3.0 ns
+     - not routed
+   * - H2: copies of at most eight registers, driven by the copy without a tree
+     - 2.756 ns
+     - not routed
+   * - H3: as H2 with a sixth level, 32 x 32 taps of 124 x 68 um
+     - 2.906 ns, the extra level costs 0.12 ns at the taps and the trees below gain little
+     - not routed
+   * - H4: as H2, with a register tap and a gate tap in each region
+     - 2.749 ns (gated registers); free-running registers at most 2.347 ns
+     - insertion 2.865 ns, skew 0.928 ns
+   * - H5: H4 and a balance step at global route (window 0.40 ns, 0.09 ns a pad buffer, SRAM
+       pins counted)
+     - 594 pad buffers
+     - insertion 2.989 ns, skew 0.985 ns; flow setup -0.022 ns
+   * - H6: H5, pad chains capped at the latest register
+     - 501 pad buffers
+     - flow setup -0.068 ns at the read registers of fetch pair 2
+   * - H7: SRAM pins only below register taps and out of the pad count, window 0.30 ns,
+       0.13 ns a pad buffer
+     - 448 pad buffers
+     - **insertion 2.840 ns, skew 0.434 ns**; flow setup +0.077, hold +0.077 ns
+
+What each step showed:
+
+- H1: the builder balances every tree it builds, and gives each tap's tree the depth of its slowest
+  path. With the gates' copies as trees of their own, the time behind a gate and a tree below it
+  set every tap's depth, up to 1.1 ns below the tap.
+- H2: the copies are small enough to drive their registers, which takes 2,612 copies for 9,216
+  gated registers. A row's registers span most of the core because the registers of one bit in all
+  80 rows share the write bus and the read multiplexer, so a tap region holds registers of most
+  rows, three or four of each.
+- H4: a gate tap of its own per region takes the gates' delay out of the register trees. The
+  free-running registers then end by 2.35 ns, but the gate taps of dense regions drive up to 236
+  copies through three or four builder levels, and the skew between the two kinds is 0.93 ns.
+- H5: the balance step pads the early register taps. It counted 0.09 ns a pad buffer, where the
+  routed chains took 0.13 to 0.15 ns, and lifted SRAM clock pins that hang high in their trees to
+  the floor, so padded trees passed the latest sink (2.989 ns).
+- H6: bank 4 and both line buffers had been hung on distribution nets up to 400 um away, because
+  "two levels above the nearest register leaf" reached above the taps. With that mended, bank 5
+  was still padded with its tap to lift its own pin, and was clocked 0.45 ns after pair 2's read
+  registers in the next region: the read path failed setup by 0.113 ns (our own timing on the
+  flow's extraction). This is the SRAM read register hazard of the earlier records, here caused by
+  the clock and not by placement.
+- H7: the SRAM pins hang only below register taps and stay out of the count, so they keep their
+  lead within their tree; the pad delay is the routed one. The registers then span 2.460 to
+  2.840 ns, and the three earliest sinks are SRAM clock pins at 2.406 to 2.418 ns.
+
+With the rule of double spacing, the router reached some clock pins through Metal3 pieces of 2.0
+to 3.4 um, over the rule script's 2 um allowance: 106 pieces on 26 nets after routing. The trunk
+ECO therefore now routes such nets again with default widths, holds the cells that it moves while
+the legaliser makes room, and repeats on the rule check of each round, three rounds at most. The
+routed rule check lists every piece for it.
+
+The routed netlist holds 2,532 gate copies, which eqcheck pairs with nothing in the RTL (in the
+settled mode, also with the kit's clock gates read as enables, and in the paired mode with copies
+allowed: log excerpts in ``tools/``). The routed equivalence job therefore proves the placed
+netlist equal to the RTL and the routed netlist equal to the placed one, register by register with
+copies of clock gates allowed, which took 10 s on the netlist of H6.

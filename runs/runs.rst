@@ -278,6 +278,15 @@ router's count. Area is the flow's design area, macros included and fill left ou
      - not routed
      - not kept
      - `Clock insertion <clock_insertion.rst>`_ (sixth round; latest register 3.121 to 5.142 ns at global route, where the final layout reads 2.830; not adopted)
+   * - H: clock distribution of our own (H-tree to 16 x 16 taps, gate copies, balance at global
+       route), via resistance of the technology LEF in every stage, trunk ECO in rounds
+     - bc4794b
+     - +0.073 / 0 (global route -1.061)
+     - +0.078
+     - 2,309 on 1,063, no edge short
+     - 0
+     - 6,225,240
+     - `Clock insertion <clock_insertion.rst>`_ (seventh round; slow insertion 2.839 ns, skew 0.432 ns on the flow's extraction)
 
 A CI rehearsal of commit 4b9da8f in a fresh clone with an empty HOME ran ``make test`` with its
 eight steps in 29 min 30 s: 8 passed, 0 failed (mutants open under their pending row, 20 of 30),
