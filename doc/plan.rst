@@ -667,8 +667,8 @@ Clocks, resets and test
 ``clk`` enters at the southwest corner. A buffered trunk on Metal4 and Metal5 runs east along a
 corridor of 50 um kept free of macros at the south edge and up a spine in the centre column to just
 below the middle of the core, one ``sg13g2_buf_16`` every 1,000 um (four in all). At the slow
-corner it reaches the middle in about 0.75 ns, close to what a repeated Metal4 line over 3 mm can
-do.
+corner it reaches the middle in about 0.85 ns on the routed layout, close to what a repeated Metal4
+line over 3 mm can do.
 
 From the trunk's end a distribution of our own, in the form of an H-tree, spreads the clock over
 the core. The first level halves the core in x and the second in y, so that the long first branches
