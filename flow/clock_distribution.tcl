@@ -59,7 +59,8 @@ proc halve_until {loads size} {
 }
 
 set copies 0
-set gated_nets {}
+set gate_buffers 0
+set gate_buffer_master [[ord::get_db] findMaster $gate_buffer]
 foreach gate $gates {
     set gate_net [[$gate findITerm GCLK] getNet]
     set by_tap [dict create]
@@ -101,7 +102,23 @@ foreach gate $gates {
             $copy setLocation $x $y
             $copy setPlacementStatus PLACED
             dict lappend gate_sinks $tap [$copy findITerm CLK]
-            lappend gated_nets [$net getName]
+
+            # The kit's only clock gate cell is weak: behind it, a buffer drives a group of more than
+            # one register, or the edge at the registers is slower than the 150 ps that sign-off allows
+            if {[llength $group] > 1} {
+                set buffer [odb::dbInst_create $block $gate_buffer_master "[$copy getName]_buffer"]
+                set buffered [odb::dbNet_create $block "[$net getName]_buffered"]
+                $buffered setSigType CLOCK
+                foreach iterm $group {
+                    $iterm disconnect
+                    $iterm connect $buffered
+                }
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm X] connect $buffered
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                incr gate_buffers
+            }
             incr part
         }
     }
@@ -273,6 +290,6 @@ foreach name $distribution_cells {
     $inst setPlacementStatus FIRM
 }
 set_dont_touch [get_cells clk_dist_*]
-puts [format "clock distribution: %d buffers, %d tap nets in regions of %.1f x %.1f um, %d gate copies for %d row gates" \
+puts [format "clock distribution: %d buffers, %d tap nets in regions of %.1f x %.1f um, %d gate copies for %d row gates, %d buffers behind gates" \
     [llength $distribution_cells] [llength $tap_nets] [expr {$tap_width / $dbu}] [expr {$tap_height / $dbu}] \
-    $copies [llength $gates]]
+    $copies [llength $gates] $gate_buffers]

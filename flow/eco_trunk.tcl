@@ -55,6 +55,10 @@ for {set round 1} {$round <= $eco_trunk_rounds} {incr round} {
         global_route -start_incremental
         set rerouted $trunk_nets
         set statuses {}
+        set held {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} { lappend held $inst }
+        }
         foreach name $moved {
             set inst [$block findInst $name]
             lassign [$inst getLocation] x y
@@ -62,7 +66,19 @@ for {set round 1} {$round <= $eco_trunk_rounds} {incr round} {
             $inst setPlacementStatus PLACED
             set shift [lindex {{2 0} {1 2} {-3 -2}} [expr {($round - 1) % 3}]]
             $inst setLocation [expr {$x + [lindex $shift 0] * $site_step}] [expr {$y + [lindex $shift 1] * $row_height}]
-            $inst setPlacementStatus FIRM
+            # Held only where no other held cell lies in the way
+            set box [$inst getBBox]
+            set clear 1
+            foreach other $held {
+                if {$other eq $inst} continue
+                set other_box [$other getBBox]
+                if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                    [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} { set clear 0 }
+            }
+            if {$clear} {
+                $inst setPlacementStatus FIRM
+                lappend held $inst
+            }
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue

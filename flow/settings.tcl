@@ -99,8 +99,9 @@ set macro_clock_buffer sg13g2_buf_8
 # Distribution from the trunk's end: halves in x, then in y, then quarters three times, to 16 x 16 taps
 set distribution_splits {x y xy xy xy}
 set distribution_buffer sg13g2_buf_16
-# Registers that one row gate copy drives without a tree
+# Registers that one row gate copy drives without a tree, through a buffer where there are more than one
 set gate_group_size 8
+set gate_buffer sg13g2_buf_8
 # Trees whose registers start earlier than this before the latest one get buffers ahead of their
 # tap, about clock_pad_delay each at the slow corner as routed
 set clock_balance_window 0.30
