@@ -193,6 +193,14 @@ what the flow now does about it.
      - low
      - none needed: the functional constraints already hold both at 0, and the plan now says so
      - ``sdc`` and ``constrained`` in sign-off
+   * - CK8
+     - found by the whole sign-off, not by the review: a copy of ``sg13g2_slgcp_1`` driving up to
+       eight registers gave clock edges of up to 335 ps at the typical corner, against the 150 ps
+       that sign-off allows, on 4,148 register clock pins
+     - high
+     - a ``sg13g2_buf_8`` behind every copy that drives more than one register (plan, Clocks,
+       resets and test)
+     - sign-off's ``clocks`` (runs/signoff_clock_h.rst)
 
 Changes after RTL freeze
 ------------------------

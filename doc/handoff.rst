@@ -307,6 +307,10 @@ The timing netlist leaves out the cells of class ``CORE SPACER`` (``sg13g2_fill_
 Models against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~
 
+The figures of this section were measured on the layout of release 1.0 (commit e6a4c38). The
+layout with the clock distribution of our own was not measured this way, and its models, like
+the earlier ones, leave out the constraints' 5 % derates.
+
 ``tests/handoff/model_ports.tcl`` reads the three models behind a wrapper with both clocks
 propagated and no uncertainty, as the chip top times them, and gives the clock-to-output of each
 output and the setup and hold constraint of each input, counted from the clock edge at the block's

@@ -43,8 +43,9 @@ Clock
 -----
 
 ``clk`` enters on Metal2 at the south edge, centred at x = 35.04 um, 35 um from the southwest
-corner. It drives a port buffer and a trunk of five ``sg13g2_buf_16`` along the south corridor and
-up the centre spine, on Metal4 and Metal5 only, and the tree below it. ``pix_clk`` enters on the
+corner. It drives a trunk of four ``sg13g2_buf_16`` along the south corridor and up the centre
+spine, on Metal4 and Metal5 only, then an H-tree of our own to 16 x 16 tap regions and the trees
+below the taps (plan, Clocks, resets and test). ``pix_clk`` enters on the
 west edge with the pixel ports. The chip must bring ``clk`` to the pin from its clock generator
 and balance its own registers that talk to the block against the block's insertion delay:
 
@@ -56,21 +57,24 @@ and balance its own registers that talk to the block against the block's inserti
      - ``clk`` skew (ns)
      - ``pix_clk`` insertion (ns)
    * - slow, 1.08 V, 125 C
-     - 3.208
-     - 0.589
-     - 1.179
+     - 2.791
+     - 0.559
+     - 1.201
    * - typical
-     - 2.172
-     - 0.398
-     - 0.764
+     - 1.833
+     - 0.373
+     - 0.766
    * - fast, 1.32 V, -40 C
-     - 1.579
-     - 0.311
-     - 0.530
+     - 1.289
+     - 0.262
+     - 0.523
 
-These come from the project's clock script on sign-off's own SPEF files of the final layout
-(``runs/clock_insertion.rst``). The slow insertion is over the specification's 3.0 ns, which is
-listed as open. The port budgets below count from the mean register arrival, not from the pin, so
+These come from the project's clock script on the layout of commit 640e1f5, read on the flow's own
+extraction with sign-off's capacitance factor of each corner and without the constraints' 5 %
+derate, as sign-off's clock arrivals are (``runs/clock_insertion.rst``, run H8). The previous
+layout of this round, which differs only behind the row gate copies, read 2.839 / 0.432 ns at the
+slow corner on sign-off's own parasitics. Sign-off gives 2.512 ns as the mean register arrival at
+the slow corner. The port budgets below count from the mean register arrival, not from the pin, so
 the chip's timing of the ports does not depend on these figures.
 
 Ports and budgets

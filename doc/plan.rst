@@ -687,7 +687,9 @@ The 80 template row gates each gate a row of about 120 registers, and the placer
 most of the core, because the registers of one bit position in all 80 rows share the write bus and
 the read multiplexer. Each row gate is therefore copied once for each group of at most eight of its
 registers that lie in one tap region, and the copy is placed at the group's centre and drives it
-without a tree. The original gate serves the first group, so its name stays in the netlist. This
+without a tree. ``sg13g2_slgcp_1``, the kit's only clock gate cell, is too weak to give the 150 ps
+edge that sign-off allows at the typical corner to more than one register over such a group, so a
+copy that drives more than one register does so through a ``sg13g2_buf_8`` beside it. The original gate serves the first group, so its name stays in the netlist. This
 gives about 2,600 gate copies. The gate tap of a dense region then drives up to about 240 copies, so
 its tree is three or four levels deep, and the gated registers are the latest sinks. A balance step
 at global route evens the taps out: from the estimated arrivals, each tap whose earliest register

@@ -1,6 +1,13 @@
 Rybnikon-TRK release note
 =========================
 
+Release 1.1 has not been made. It is to come from the best routed layout of the round with the
+clock distribution of our own that passes sign-off's timing, after a whole sign-off of that
+layout with ``--record`` and ``make release`` on the same build. The whole sign-off of commit
+070b632 (layout H7) failed ``clocks`` and ``rtl`` (``runs/signoff_clock_h.rst``); the layout of
+640e1f5 (H8) mends the clock slew and passes ``slack``, ``electrical`` and ``clocks`` in a group
+run, but no whole run and no release run has judged it yet. Release 1.0 below stands.
+
 Release 1.0 of ``rybnikon_trk`` is made from commit e6a4c38. The block is **not signed off**: the
 sign-off's release run on that build ended **SIGNOFF FAIL (29 checks passed; ``mutants`` and ``rtl`` failed)**, and the open items below stand in
 ``signoff/pending`` with their figures. The release goes ahead from this build, which is the best

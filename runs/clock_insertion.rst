@@ -424,7 +424,10 @@ clock script on the flow's own extraction with sign-off's slow capacitance facto
    * - H7: SRAM pins only below register taps and out of the pad count, window 0.30 ns,
        0.13 ns a pad buffer
      - 448 pad buffers
-     - **insertion 2.840 ns, skew 0.434 ns**; flow setup +0.077, hold +0.077 ns
+     - insertion 2.840 ns, skew 0.434 ns; flow setup +0.077, hold +0.077 ns
+   * - H8: H7 and a ``sg13g2_buf_8`` behind every gate copy that drives more than one register
+     - 319 pad buffers, 2,186 buffers behind gates
+     - **insertion 2.791 ns, skew 0.559 ns**; flow setup +0.159, hold +0.090 ns
 
 What each step showed:
 
@@ -457,8 +460,21 @@ ECO therefore now routes such nets again with default widths, holds the cells th
 the legaliser makes room, and repeats on the rule check of each round, three rounds at most. The
 routed rule check lists every piece for it.
 
+- H8: the whole sign-off of H7 (``runs/signoff_clock_h.rst``) found clock edges of up to 335 ps at
+  the typical corner behind gate copies that drive several registers, against 150 ps. A buffer
+  behind each such copy gives the gate one light load, and it also lowered the latest register
+  and the pad count, since the buffer drives the group faster than the gate did.
+
 The routed netlist holds 2,532 gate copies, which eqcheck pairs with nothing in the RTL (in the
 settled mode, also with the kit's clock gates read as enables, and in the paired mode with copies
 allowed: log excerpts in ``tools/``). The routed equivalence job therefore proves the placed
 netlist equal to the RTL and the routed netlist equal to the placed one, register by register with
 copies of clock gates allowed, which took 10 s on the netlist of H6.
+
+On sign-off's own parasitics (the hand-off SPEF of each corner with sign-off's capacitance factor)
+the clock script read H7 at 2.839 ns and 0.432 ns of skew at the slow corner, 1.872 / 0.317 ns at
+the typical and 1.323 / 0.247 ns at the fast corner, in ``make signoff`` of commit 070b632. The
+limits of 3.0 and 0.6 ns are met at every corner, so the clock-check row has left
+``signoff/pending``. The final layout is H8, which the clock script read only on the flow's own
+extraction (slow 2.791 / 0.559 ns, typical 1.833 / 0.373 ns, fast 1.289 / 0.262 ns); its skew is 41 ps under the limit, a
+thin margin, and the script has not read it on sign-off's parasitics.

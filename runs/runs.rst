@@ -286,7 +286,15 @@ router's count. Area is the flow's design area, macros included and fill left ou
      - 2,309 on 1,063, no edge short
      - 0
      - 6,225,240
-     - `Clock insertion <clock_insertion.rst>`_ (seventh round; slow insertion 2.839 ns, skew 0.432 ns on the flow's extraction)
+     - `Clock insertion <clock_insertion.rst>`_ (seventh round; slow insertion 2.839 ns, skew 0.432 ns on the flow's extraction; whole sign-off of 070b632: FAIL on clock slew and rtl)
+   * - H8: H and a buffer behind every row gate copy that drives more than one register
+     - 640e1f5
+     - +0.159 / 0 (sign-off: +0.132 at the slow corner)
+     - +0.090 (sign-off: +0.072 at the fast corner)
+     - not read
+     - 0
+     - not read
+     - `Clock insertion <clock_insertion.rst>`_ (slow insertion 2.791 ns, skew 0.559 ns on the flow's extraction), `Whole sign-off of the clock distribution <signoff_clock_h.rst>`_
 
 A CI rehearsal of commit 4b9da8f in a fresh clone with an empty HOME ran ``make test`` with its
 eight steps in 29 min 30 s: 8 passed, 0 failed (mutants open under their pending row, 20 of 30),
@@ -299,6 +307,9 @@ script's change, passed 8 of 8 in 35 minutes beside a sign-off run of the ``rtl`
 commit ae2d553, with the tests of mutant survivors 11 and 30, passed 8 of 8 in 34 min 25 s beside a
 sign-off run of the ECO configuration's bench, coverage and mutant groups (24 of 30, ``runs/mutants_fifth.rst``);
 its own mutant step caught 24 of 30 in the frozen RTL's draw. One of commit 677b27d, after the third whole
-sign-off and clock runs F and G, passed 8 of 8 in 25 min 34 s (24 of 30 in its mutant step).
+sign-off and clock runs F and G, passed 8 of 8 in 25 min 34 s (24 of 30 in its mutant step). One of commit f3299cf, the first
+with the clock distribution of our own, passed 8 of 8 in 27 min 37 s; its routed equivalence step
+ran the fix of commit bc4794b, which reached the clone before that step started, and it rebuilt the
+final DEF byte for byte as the flow had made it.
 
 Area and cell counts of the routed layouts are in the whole sign-off record.
