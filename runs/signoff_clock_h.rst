@@ -48,7 +48,9 @@ read the RTL a second time with optimisation (``read_slang-optimised`` in its fo
 reading the unpacked arrays are flattened, so 1,727 RTL and 1,722 netlist registers lost their
 partners. The release run of 3eb5852 shows that the check makes that second read only when the
 plain read leaves registers unpaired (``runs/signoff_release.rst``). Which registers the plain read
-left unpaired on this netlist is not in the check's output, and we have not found it. The netlist
+left unpaired on this netlist is not in the check's output (its folder keeps only the points of
+the optimised read), and we have not found it. The likeliest candidates are the 2,532 gate copies,
+each a latch with no counterpart in the RTL, but that is not shown. The netlist
 differs from the earlier one in the clock network only (2,532 gate copies, the distribution and
 pad buffers), and both steps of the routed equivalence prove it equal to the RTL. The check is
 listed in ``signoff/pending`` as open.
