@@ -22,7 +22,7 @@ FLOW_CORNERS := $(FLOW_BASE) flow/open_corners.tcl $(LAYOUT_TOOL_INPUTS)
 FLOORPLAN_INPUTS := $(FLOW_BASE) flow/floorplan.tcl flow/macros.tcl flow/tracks.tcl flow/pins.tcl \
     flow/scan_swap.tcl flow/power.tcl
 
-.PHONY: all synth floorplan place cts route check-route equivalence-routed gds handoff scan-check xreset xreset-routed clock-check rule-check signoff-run eco-rtl release check-floorplan early equivalence signoff-front signoff picture versions test clean
+.PHONY: all synth floorplan place cts route check-route equivalence-routed gds handoff scan-check xreset xreset-routed clock-check clock-check-signoff rule-check signoff-run eco-rtl release check-floorplan early equivalence signoff-front signoff picture versions test clean
 
 all: place
 
@@ -132,13 +132,20 @@ clock-check: handoff
 	    SPEF_FAST=$(HANDOFF_DIR)/rybnikon_trk_fast.spef openroad -exit -no_init scripts/check_clock.tcl > $(REPORTS)/clock_check.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|check_clock)' $(REPORTS)/clock_check.log; exit $$status
 
+# The same script on sign-off's own extraction of each corner, which the sign-off run leaves in its folder
+SIGNOFF_SPEF := $(BUILD)/signoff/rybnikon_trk/parasitics
+clock-check-signoff:
+	DEF=$(FINAL).def SPEF_SLOW=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef SPEF_TYP=$(SIGNOFF_SPEF)/typ_1p20V_25C.spef \
+	    SPEF_FAST=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef openroad -exit -no_init scripts/check_clock.tcl > $(REPORTS)/clock_check_signoff.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|check_clock)' $(REPORTS)/clock_check_signoff.log; exit $$status
+
 rule-check: route
 	DEF=$(FINAL).def openroad -exit -no_init scripts/check_rules.tcl > $(REPORTS)/rule_check.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|check_rules)' $(REPORTS)/rule_check.log; exit $$status
 
 # The whole sign-off from a clean checkout: layout to GDS, the sign-off command, then the own checks.
 # Each step runs even after one fails, and the count of both ends it.
-SIGNOFF_STEPS := gds handoff signoff-run equivalence-routed scan-check xreset xreset-routed clock-check rule-check check-route
+SIGNOFF_STEPS := gds handoff signoff-run clock-check-signoff equivalence-routed scan-check xreset xreset-routed clock-check rule-check check-route
 # RTL after freeze: the patches of eco/ applied to a copy of the frozen RTL, and a design file that
 # names the copy, for the ECO's sign-off configuration. The patches change no function, so the
 # frozen layout stands as the ECO's.

@@ -465,16 +465,18 @@ routed rule check lists every piece for it.
   behind each such copy gives the gate one light load, and it also lowered the latest register
   and the pad count, since the buffer drives the group faster than the gate did.
 
-The routed netlist holds 2,532 gate copies, which eqcheck pairs with nothing in the RTL (in the
+The routed netlist holds 2,612 gate copies, which the equivalence checker pairs with nothing in the RTL (in the
 settled mode, also with the kit's clock gates read as enables, and in the paired mode with copies
 allowed: log excerpts in ``tools/``). The routed equivalence job therefore proves the placed
 netlist equal to the RTL and the routed netlist equal to the placed one, register by register with
 copies of clock gates allowed, which took 10 s on the netlist of H6.
 
-On sign-off's own parasitics (the hand-off SPEF of each corner with sign-off's capacitance factor)
-the clock script read H7 at 2.839 ns and 0.432 ns of skew at the slow corner, 1.872 / 0.317 ns at
+On the hand-off SPEF of each corner, with sign-off's capacitance factor, the clock script read H7 at 2.839 ns and 0.432 ns of skew at the slow corner, 1.872 / 0.317 ns at
 the typical and 1.323 / 0.247 ns at the fast corner, in ``make signoff`` of commit 070b632. The
 limits of 3.0 and 0.6 ns are met at every corner, so the clock-check row has left
-``signoff/pending``. The final layout is H8, which the clock script read only on the flow's own
-extraction (slow 2.791 / 0.559 ns, typical 1.833 / 0.373 ns, fast 1.289 / 0.262 ns); its skew is 41 ps under the limit, a
-thin margin, and the script has not read it on sign-off's parasitics.
+``signoff/pending``. The final layout is H8. The clock script reads it at slow 2.791 / 0.559 ns, typical
+1.833 / 0.373 ns and fast 1.289 / 0.262 ns on the hand-off SPEF, the same as on the flow's
+extraction, and at slow 2.786 / 0.575 ns, typical 1.868 / 0.379 ns and fast 1.338 / 0.267 ns on
+sign-off's own extraction, which the sign-off command leaves in its folder (``make
+clock-check-signoff`` after the whole run of 3844cab, ``runs/signoff_h8.rst``). The skew is 25 ps
+under the limit there, a thin margin.

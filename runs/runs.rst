@@ -291,10 +291,18 @@ router's count. Area is the flow's design area, macros included and fill left ou
      - 640e1f5
      - +0.159 / 0 (sign-off: +0.132 at the slow corner)
      - +0.090 (sign-off: +0.072 at the fast corner)
-     - not read
+     - 2,342 on 1,037, no edge short
      - 0
      - not read
-     - `Clock insertion <clock_insertion.rst>`_ (slow insertion 2.791 ns, skew 0.559 ns on the flow's extraction), `Whole sign-off of the clock distribution <signoff_clock_h.rst>`_
+     - `Clock insertion <clock_insertion.rst>`_ (slow insertion 2.791 ns, skew 0.559 ns on the flow's extraction), `Whole sign-off of the clock distribution <signoff_clock_h.rst>`_ (group run)
+   * - whole run (``make signoff``) of H8, clean clone, alone on the machine
+     - 3844cab
+     - +0.132 / 0 (sign-off); +0.159 (flow)
+     - +0.072 (sign-off); +0.090 (flow)
+     - as 640e1f5 (same DEF)
+     - 0
+     - not read
+     - `Whole sign-off of the final layout <signoff_h8.rst>`_: SIGNOFF FAIL, 28 passed; rtl failed, mutants open (24 of 30); clock script 2.786 / 0.575 ns on sign-off's own parasitics
 
 A CI rehearsal of commit 4b9da8f in a fresh clone with an empty HOME ran ``make test`` with its
 eight steps in 29 min 30 s: 8 passed, 0 failed (mutants open under their pending row, 20 of 30),

@@ -49,11 +49,14 @@ reading the unpacked arrays are flattened, so 1,727 RTL and 1,722 netlist regist
 partners. The release run of 3eb5852 shows that the check makes that second read only when the
 plain read leaves registers unpaired (``runs/signoff_release.rst``). Which registers the plain read
 left unpaired on this netlist is not in the check's output (its folder keeps only the points of
-the optimised read), and we have not found it. The likeliest candidates are the 2,532 gate copies,
+the optimised read), and we have not found it. The likeliest candidates are the 2,612 gate copies,
 each a latch with no counterpart in the RTL, but that is not shown. The netlist
-differs from the earlier one in the clock network only (2,532 gate copies, the distribution and
+differs from the earlier one in the clock network only (2,612 gate copies, the distribution and
 pad buffers), and both steps of the routed equivalence prove it equal to the RTL. The check is
 listed in ``signoff/pending`` as open.
+The whole run of H8 (``runs/signoff_h8.rst``) followed the check's folder while it ran: its plain
+read left counterexamples in its first proof round before the check turned to the optimised read;
+whether it also left registers unpaired is not shown.
 
 Group run of H8
 ---------------
@@ -119,7 +122,7 @@ Before and after
      - 24 of 30
      - not run
 
-Power rose by 72 mW, all of it in the clock (34.4 to 106.5 mW): the trees that drive the 2,532 gate copies toggle in
+Power rose by 72 mW, all of it in the clock (34.4 to 106.5 mW): the trees that drive the 2,612 gate copies toggle in
 every cycle, where before only the 80 gates sat on the free-running tree and the trees below them
 stopped with their rows. This is a cost of copying the gates into the tap regions, and the plan
 does not yet budget it.
