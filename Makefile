@@ -111,6 +111,8 @@ handoff: route
 	for corner in slow typ fast; do \
 	    env IN_DEF=$(FINAL).def OUT_DIR=$(HANDOFF_DIR) CORNER=$$corner $(LAYOUT_RUN) flow/handoff_corner.tcl \
 	        > $(HANDOFF_DIR)/$$corner.log 2>&1 || exit 1; \
+	    python3 scripts/derate_model.py $(HANDOFF_DIR)/work/rybnikon_trk_$${corner}_underated.lib \
+	        $(HANDOFF_DIR)/rybnikon_trk_$${corner}_derates.tsv $(HANDOFF_DIR)/rybnikon_trk_$$corner.lib || exit 1; \
 	done
 	VIEWS=$(HANDOFF_DIR) DEF=$(FINAL).def sta -exit -no_init tests/handoff/check_views.tcl > $(HANDOFF_DIR)/check.log 2>&1; \
 	    status=$$?; tail -1 $(HANDOFF_DIR)/check.log; exit $$status
