@@ -432,4 +432,92 @@ check [expr {[lsort $untimed] eq [lsort $constant]}] \
     "every stream output but the [llength $constant] zero bits of res_data has a clock-to-output arc at every corner (untimed: $untimed)"
 check [expr {![llength $inverted]}] \
     "fast clock-to-output below slow on all [expr {[dict size $worst] - [llength $untimed]}] timed stream outputs ([lrange $inverted 0 9])"
+
+# Models against the derated flat timing of their own sessions
+# Each corner's session timed the ports of its model with and without the constraints' derates on
+# the same wires. Read with no input slew and the SDC's 10 fF on each output, as the session had
+# them, the model must give the derated figures within the tolerance, which a model without the
+# derates misses by 5 % of its clock paths.
+set tolerance 0.010
+create_clock -name pix_clk -period 37.037 [get_ports pix_clk]
+set_propagated_clock [all_clocks]
+set_load 0.010 [get_ports [dict keys [dict filter $ports value output]]]
+
+proc model_figure {corner port clock figure edge} {
+    set period [get_property [get_clocks $clock] period]
+    switch $figure {
+        late - early {
+            set side [expr {$figure eq "late" ? "max" : "min"}]
+            set paths [find_timing_paths -corner $corner -path_delay $side -from [get_clocks $clock] -${edge}_to [get_ports $port]]
+        }
+        setup - hold {
+            set side [expr {$figure eq "setup" ? "max" : "min"}]
+            set paths [find_timing_paths -corner $corner -path_delay $side -${edge}_from [get_ports $port] -to [get_clocks $clock]]
+        }
+    }
+    if {![llength $paths]} { return "" }
+    set path [lindex $paths 0]
+    switch $figure {
+        late - early { return [get_property [lindex [get_property $path points] end] arrival] }
+        setup { return [expr {$period - [get_property $path slack]}] }
+        hold { return [expr {-[get_property $path slack]}] }
+    }
+}
+
+foreach corner $corners {
+    set lib_name rybnikon_trk_$corner
+    set figures_file $views/${lib_name}_derates.tsv
+    set rows {}
+    if {[file exists $figures_file]} {
+        set handle [open $figures_file]
+        gets $handle
+        while {[gets $handle line] >= 0} {
+            if {[llength $line] == 6} { lappend rows $line }
+        }
+        close $handle
+    }
+    if {![check [expr {[llength $rows] > 0}] "[file tail $figures_file] holds [llength $rows] port figures"]} continue
+
+    # Zero output and input delays on each row's clock, one clock at a time for the inputs
+    set found {}
+    set timed_inputs [lsort -unique [lmap row $rows { expr {[lindex $row 2] in {setup hold} ? [lindex $row 0] : [continue]} }]]
+    foreach clock {clk pix_clk} {
+        set outputs [lsort -unique [lmap row $rows { expr {[lindex $row 1] eq $clock && [lindex $row 2] in {late early} ? [lindex $row 0] : [continue]} }]]
+        set inputs [lsort -unique [lmap row $rows { expr {[lindex $row 1] eq $clock && [lindex $row 2] in {setup hold} ? [lindex $row 0] : [continue]} }]]
+        if {[llength $outputs]} { set_output_delay 0 -clock $clock -add_delay [get_ports $outputs] }
+        foreach other {clk pix_clk} { unset_input_delay -clock $other [get_ports $timed_inputs] }
+        if {[llength $inputs]} { set_input_delay 0 -clock $clock [get_ports $inputs] }
+        foreach row $rows {
+            lassign $row port row_clock figure edge plain derated
+            if {$row_clock ne $clock} continue
+            dict set found $row [model_figure $corner $port $clock $figure $edge]
+        }
+    }
+
+    foreach kind {late early setup hold} {
+        set count 0
+        set missing {}
+        set worst 0.0
+        set worst_row ""
+        set plain_gap 0.0
+        dict for {row model} $found {
+            lassign $row port clock figure edge plain derated
+            if {$figure ne $kind} continue
+            incr count
+            if {$model eq ""} {
+                lappend missing "$port $edge"
+                continue
+            }
+            set plain_gap [expr {max($plain_gap, abs($model - $plain))}]
+            if {abs($model - $derated) >= abs($worst)} {
+                set worst [expr {$model - $derated}]
+                set worst_row [format "%s %s %.3f / %.3f" $port $edge $model $derated]
+            }
+        }
+        check [expr {$count > 0 && ![llength $missing] && abs($worst) <= $tolerance}] \
+            [format "%s.lib gives the derated %s figure of %d arcs within %.3f ns (worst %+.3f ns, %s model / flat; up to %.3f ns from flat timing without the derates)%s" \
+                 $lib_name $kind $count $tolerance $worst $worst_row $plain_gap \
+                 [expr {[llength $missing] ? "; not timed in the model: [lrange $missing 0 9]" : ""}]]
+    }
+}
 finish
