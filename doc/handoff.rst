@@ -43,8 +43,8 @@ Views
      - ``flow/handoff_open.tcl``
      - ``check_views.tcl`` (header only), ``tests/handoff/spef_totals.py``
    * - timing models
-     - ``rybnikon_trk_{slow,typ,fast}.lib``
-     - ``flow/handoff_corner.tcl``
+     - ``rybnikon_trk_{slow,typ,fast}.lib``, with the port figures ``rybnikon_trk_{slow,typ,fast}_derates.tsv``
+     - ``flow/handoff_corner.tcl``, ``flow/handoff_derates.tcl``, ``scripts/derate_model.py``
      - ``check_views.tcl``, ``view_faults.sh``, ``tests/handoff/model_ports.tcl``
 
 The corners are those of the kit's libraries, with the wire capacitance that sign-off takes at
@@ -96,7 +96,7 @@ five sessions of the layout tool (its command is in ``tools/``), each with ``IN_
      - ``rybnikon_trk_shift.sdc``
    * - ``flow/handoff_corner.tcl``
      - ``CORNER=slow``, then ``typ``, then ``fast``
-     - SPEF and Liberty of that corner
+     - SPEF, Liberty and port figures of that corner
 
 Each session opens the layout through ``flow/handoff_open.tcl``, which reads only the corner's
 libraries, extracts the wires, writes and reads the corner's SPEF, and then reads the mode's SDC.
@@ -304,12 +304,106 @@ estimated wires, ideal clocks and no SPEF. They were only used to develop the sc
 The timing netlist leaves out the cells of class ``CORE SPACER`` (``sg13g2_fill_*`` and
 ``sg13g2_decap_*``), and the LVS netlist keeps every cell with its supply connections.
 
+Derates in the models
+~~~~~~~~~~~~~~~~~~~~~
+
+The constraints derate every cell and net delay by 5 % (0.95 early, 1.05 late).
+``write_timing_model`` sets these derates aside for the clock-to-output arcs of the outputs, but
+its setup and hold constraints of the inputs come out derated. We found this by timing each
+corner's ports flat in the session that wrote the model: the model's checks agree with the derated
+figures within 1 ps, and its clock-to-output with the figures without derates within 6 ps.
+
+Each corner's session therefore times every port twice after writing the model, once with the
+SDC's derates and once after ``unset_timing_derate`` (``flow/handoff_derates.tcl``). Outputs give
+their late and early arrival from the registers of each clock, rise and fall apart. Inputs give
+their setup and hold constraint from a zero input delay on each clock, without clock uncertainty,
+as the model counts them. The ``set_max_delay`` bound of the reset inputs is lifted for this,
+because the model holds those paths to plain setup checks. The figures are written to
+``rybnikon_trk_<corner>_derates.tsv`` beside the model (720 at each corner), and the model as
+written stays in ``work/rybnikon_trk_<corner>_underated.lib``.
+
+``scripts/derate_model.py``, run by ``make handoff`` after each session, then adds to every entry of
+a clock-to-output table the difference of its port's arrival with and without the derates. The
+late arrival goes to the groups without ``sdf_cond`` and the early one to those with it, since the
+writer keeps the early times there (146 groups at each corner). The script stops the target
+(exit 1) on a timing group or table that it does not know, on a clock-to-output arc without a
+figure and on a figure without an arc. The checks and the clock pins' groups are kept as written.
+In the run of commit 2475629 the tables moved by these amounts (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - late clock-to-output
+     - early clock-to-output
+   * - slow
+     - +0.126 to +0.299
+     - -0.296 to -0.124
+   * - typ
+     - +0.083 to +0.187
+     - -0.184 to -0.082
+   * - fast
+     - +0.058 to +0.122
+     - -0.120 to -0.057
+
+Each arc moves by one figure over its whole table, taken at the session's slews (none at the
+ports) and its load of 10 fF. A uniform derate scales the table instead, so away from that point the
+model falls short by 5 % of the table's own change. For ``req_ready`` at the slow corner that is
+5 ps at 94 fF and 66 ps at the table's end of 1.2 pF.
+
+``make handoff`` of commit 2475629 on the final layout (``9_eco.def`` of commit 640e1f5) kept every
+layout stage, took 6 min 15 s and passed the view check 55 of 55. ``model_ports.tcl`` gives these
+figures at the slow corner before the change (the views of commit 3844cab, in
+``build/handoff_underated``) and after it, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - late, before / after
+     - early, before / after
+   * - ``req_ready``
+     - 3.450 / 3.623
+     - 3.314 / 3.147
+   * - ``res_valid``
+     - 4.286 / 4.501
+     - 3.362 / 3.193
+   * - ``res_data[0]``
+     - 4.927 / 5.174
+     - 3.302 / 3.137
+   * - ``res_data[40]``
+     - 4.329 / 4.546
+     - 3.335 / 3.167
+   * - result outputs (56 timed)
+     - 4.225 to 5.228 / 4.436 to 5.489
+     - 3.232 to 3.439 / 3.070 to 3.266
+
+The setup and hold constraints of the inputs are the same before and after at every corner (at the
+slow corner ``req_valid`` 1.792 and 1.658, ``sen_data[0]`` -0.074 and 0.368, ``rpl_data[0]`` 0.298
+and 0.056 ns). At the typical corner ``req_ready`` reads 2.313 / 2.002 ns after the change, and at
+the fast one 1.579 / 1.363 ns.
+
+The view check with the slow model as written put in place of the moved one failed as it should::
+
+    FAIL: rybnikon_trk_slow.lib gives the derated late figure of 146 arcs within 0.010 ns (worst
+          -0.294 ns, scan_out[14] rise 5.994 / 6.288 model / flat; up to 0.006 ns from flat timing
+          without the derates)
+    FAIL: rybnikon_trk_slow.lib gives the derated early figure of 146 arcs within 0.010 ns (worst
+          +0.295 ns, scan_out[14] rise 5.912 / 5.617 model / flat; up to 0.002 ns from flat timing
+          without the derates)
+    53 passed, 2 failed
+
+The chip must not derate the block's clock-to-output arcs a second time. Its derates on the block's
+instance should be 1 (for example ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on
+that instance). The driving cells stay out of the models on purpose, and the chip's own drivers
+stand in for them.
+
 Models against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures of this section were measured on the layout of release 1.0 (commit e6a4c38). The
-layout with the clock distribution of our own was not measured this way, and its models, like
-the earlier ones, leave out the constraints' 5 % derates.
+The figures of this section up to the next table of results were measured on the layout of release
+1.0 (commit e6a4c38), with models that left out the derates. The layout with the clock distribution
+of our own was not measured against sign-off this way.
 
 ``tests/handoff/model_ports.tcl`` reads the three models behind a wrapper with both clocks
 propagated and no uncertainty, as the chip top times them, and gives the clock-to-output of each
@@ -429,8 +523,7 @@ agree within 20 ps. That part lies between the model and flat timing of the same
 applies the SDC's 5 % derates and its driving cells, and we did not separate the two. The rest,
 from our extraction and the kit's library revision (sign-off reads the flow platform's copies of
 the standard-cell libraries, revision 0.1.3, and the views the kit's 0.1.4), is at most 0.12 ns
-late on the outputs and 0.13 ns on the setup of ``req_valid``. Until the models carry the derates,
-the chip should derate the block's arcs as it derates its own cells, or add those margins.
+late on the outputs and 0.13 ns on the setup of ``req_valid``.
 
 In the slow corner's session, flat timing on our SPEF gives a worst setup slack of -0.026 ns and
 hold of +0.237 ns in functional mode, where sign-off's own timing of this layout at that corner
@@ -461,7 +554,12 @@ so it shares no code with the abstract. It requires:
   each corner, except the nine bits of ``res_data`` that the interface ties to zero (43:41 and
   63:58);
 - the fast corner's clock-to-output to be smaller than the slow one's on every timed stream output,
-  for both late and early arrival.
+  for both late and early arrival;
+- each corner's model to give the derated flat figures of its own session within 10 ps, for the
+  late and early clock-to-output, setup and hold of every arc in ``rybnikon_trk_<corner>_derates.tsv``,
+  read with no input slew and 10 fF on each output as the session had them. The model as
+  written, without the moves, misses the clock-to-output figures by up to 0.30 ns at the slow
+  corner and 0.12 ns at the fast one.
 
 The clock-to-output is measured through a wrapper around the model with the clock propagated,
 as the chip top times it. With an ideal clock OpenSTA takes the model's clock tree latency off its
@@ -637,9 +735,11 @@ the block, whose DRC and LVS belong to the sign-off run.
 Open points
 -----------
 
-- The timing models leave out the SDC's 5 % derates and its driving cells, so they are optimistic
-  at the outputs by up to 0.22 ns (late) and 0.08 ns (early), and at the pixel-clock inputs' hold
-  by up to 0.20 ns, against sign-off at the slow corner.
+- The timing models carry the SDC's 5 % derates as one move per clock-to-output arc, taken at the
+  block's own slews and loads, so at large loads they fall short of the full derate (66 ps at
+  1.2 pF on ``req_ready`` at the slow corner). The derated models were not compared with
+  sign-off's own timing, which was last done on the models of release 1.0 without derates.
+- The models leave out the SDC's driving cells on purpose, and the chip's own drivers stand in.
 - The timing model also leaves out path exceptions with ``-to`` or ``-through``, so the bounded
   clock crossings and reset paths are modelled tighter than the SDC makes them.
 - The views' extraction gives 2.85 % more wire capacitance than sign-off's, and the slow corner's
