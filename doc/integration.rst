@@ -34,10 +34,13 @@ How each is made and checked is in the Rybnikon-TRK hand-off views note.
    * - constraints
      - ``rybnikon_trk_func.sdc`` and ``rybnikon_trk_shift.sdc``, both written from the layout
 
-The timing models leave out the SDC's 5 % derates and the driving cells. At the slow corner their
-late clock-to-output is up to 0.22 ns shorter than sign-off's own timing, and the hold of the pixel
-and replay inputs up to 0.20 ns smaller, so the chip must derate the block's arcs or add these
-margins (hand-off views note, section Models against sign-off).
+The timing models carry the SDC's 5 % derates. Their setup and hold constraints come out of the
+model writer derated, and each clock-to-output arc is moved by its port's difference between flat
+timing with and without the derates, at the slow corner by +0.13 to +0.30 ns (late) and -0.30 to
+-0.12 ns (early) in the hand-off of commit 2475629. The chip must therefore leave the block's arcs
+out of its own derates. The models leave out the driving cells on purpose, and the chip's own
+drivers stand in (hand-off views note, sections Derates in the models and Models against
+sign-off).
 
 Clock
 -----
