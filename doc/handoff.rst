@@ -530,6 +530,48 @@ hold of +0.237 ns in functional mode, where sign-off's own timing of this layout
 gives +0.060 and +0.246 ns. The
 typical session gives +2.509 and +0.133 ns, and the fast one +3.324 and +0.027 ns.
 
+Final layout, with the derates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the final layout (run H8) we ran ``layout_ports.tcl`` at the slow corner only, on the database,
+SPEF and Liberty files of the whole sign-off of commit 3844cab, and compared it with the derated
+models of commit 2475629 (``model_ports.tcl``). Each cell is model / sign-off (difference) in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - late or setup
+     - early or hold
+   * - ``req_ready``
+     - 3.623 / 3.657 (-0.034)
+     - 3.147 / 3.236 (-0.089)
+   * - ``res_valid``
+     - 4.501 / 4.479 (+0.022)
+     - 3.193 / 3.292 (-0.099)
+   * - ``res_data[0]``
+     - 5.174 / 5.115 (+0.059)
+     - 3.137 / 3.229 (-0.092)
+   * - ``req_valid``
+     - 1.792 / 1.604 (+0.188)
+     - 1.658 / 1.650 (+0.008)
+   * - ``req_data[0]``
+     - -0.954 / -1.011 (+0.057)
+     - 1.508 / 1.510 (-0.002)
+   * - ``sen_data[0]``
+     - -0.074 / -0.271 (+0.197)
+     - 0.368 / 0.562 (-0.194)
+   * - ``rpl_data[0]``
+     - 0.298 / 0.120 (+0.178)
+     - 0.056 / 0.239 (-0.183)
+
+With the derates the late clock-to-output is now within 34 ps of sign-off's (``req_ready`` the
+only one short), and the early one is smaller than sign-off's, which is safe for the chip's hold.
+The setup constraints stay larger than sign-off's. The hold constraints of the pixel-clock inputs
+are still up to 0.19 ns smaller than sign-off's, which is not safe, so the chip must keep a margin
+of 0.2 ns on the hold of the ``sen_*`` and ``rpl_*`` inputs. The typical and fast corners were not
+measured on this layout.
+
 Checks
 ------
 

@@ -40,7 +40,9 @@ timing with and without the derates, at the slow corner by +0.13 to +0.30 ns (la
 -0.12 ns (early) in the hand-off of commit 2475629. The chip must therefore leave the block's arcs
 out of its own derates. The models leave out the driving cells on purpose, and the chip's own
 drivers stand in (hand-off views note, sections Derates in the models and Models against
-sign-off).
+sign-off). Against sign-off's own timing of the final layout at the slow corner, the models'
+late clock-to-output is within 34 ps, but the hold constraints of the pixel-clock inputs
+(``sen_*``, ``rpl_*``) are up to 0.19 ns smaller, so the chip must add 0.2 ns to their hold.
 
 Clock
 -----
@@ -60,23 +62,23 @@ and balance its own registers that talk to the block against the block's inserti
      - ``clk`` skew (ns)
      - ``pix_clk`` insertion (ns)
    * - slow, 1.08 V, 125 C
-     - 2.791
-     - 0.559
-     - 1.201
+     - 2.786
+     - 0.575
+     - 1.195
    * - typical
-     - 1.833
-     - 0.373
+     - 1.868
+     - 0.379
      - 0.766
    * - fast, 1.32 V, -40 C
-     - 1.289
-     - 0.262
+     - 1.338
+     - 0.267
      - 0.523
 
-These come from the project's clock script on the layout of commit 640e1f5, read on the flow's own
-extraction with sign-off's capacitance factor of each corner and without the constraints' 5 %
-derate, as sign-off's clock arrivals are (``runs/clock_insertion.rst``, run H8). The previous
-layout of this round, which differs only behind the row gate copies, read 2.839 / 0.432 ns at the
-slow corner on sign-off's own parasitics. Sign-off gives 2.512 ns as the mean register arrival at
+These come from the project's clock script on the final layout (run H8), read on sign-off's own
+extraction of each corner and without the constraints' 5 % derate, as sign-off's clock arrivals
+are (``make clock-check-signoff`` after the whole sign-off of commit 3844cab,
+``runs/signoff_h8.rst``). On each corner's hand-off SPEF the same script reads 2.791 / 0.559 ns at
+the slow corner, 1.833 / 0.373 ns at the typical and 1.289 / 0.262 ns at the fast one. Sign-off gives 2.512 ns as the mean register arrival at
 the slow corner. The port budgets below count from the mean register arrival, not from the pin, so
 the chip's timing of the ports does not depend on these figures.
 
