@@ -303,6 +303,14 @@ router's count. Area is the flow's design area, macros included and fill left ou
      - 0
      - not read
      - `Whole sign-off of the final layout <signoff_h8.rst>`_: SIGNOFF FAIL, 28 passed; rtl failed, mutants open (24 of 30); clock script 2.786 / 0.575 ns on sign-off's own parasitics
+   * - release run (``make release``) of H8, same clone and build
+     - 3844cab
+     - +0.132 / 0 (sign-off)
+     - +0.072 (sign-off)
+     - as 640e1f5 (same DEF)
+     - 0
+     - not read
+     - `Whole sign-off of the final layout <signoff_h8.rst>`_: SIGNOFF FAIL, 29 passed; mutants failed (24 of 30), rtl passed every item but failed on its pending row; release 1.1
 
 A CI rehearsal of commit 4b9da8f in a fresh clone with an empty HOME ran ``make test`` with its
 eight steps in 29 min 30 s: 8 passed, 0 failed (mutants open under their pending row, 20 of 30),
@@ -318,6 +326,8 @@ its own mutant step caught 24 of 30 in the frozen RTL's draw. One of commit 677b
 sign-off and clock runs F and G, passed 8 of 8 in 25 min 34 s (24 of 30 in its mutant step). One of commit f3299cf, the first
 with the clock distribution of our own, passed 8 of 8 in 27 min 37 s; its routed equivalence step
 ran the fix of commit bc4794b, which reached the clone before that step started, and it rebuilt the
-final DEF byte for byte as the flow had made it.
+final DEF byte for byte as the flow had made it. One of commit 3315038, with the derated timing
+models, passed 8 of 8 in 35 min 46 s beside the release run of H8, and rebuilt the final DEF byte
+for byte (MD5 3aeff9f2...).
 
 Area and cell counts of the routed layouts are in the whole sign-off record.

@@ -56,7 +56,9 @@ pad buffers), and both steps of the routed equivalence prove it equal to the RTL
 listed in ``signoff/pending`` as open.
 The whole run of H8 (``runs/signoff_h8.rst``) followed the check's folder while it ran: its plain
 read left counterexamples in its first proof round before the check turned to the optimised read;
-whether it also left registers unpaired is not shown.
+whether it also left registers unpaired is not shown. A run of the check on H8 with the gate copies
+merged back took the same course byte for byte, so the copies are not the trigger, and the release
+run of the same build passed ``rtl`` (``runs/signoff_h8.rst``).
 
 Group run of H8
 ---------------

@@ -70,15 +70,59 @@ renamed, and this time 10,081 RTL and 10,076 netlist registers lost their partne
 H7 netlist), so the outputs too could not be proved. The counterexamples name no signal, so which
 points of the plain read failed is still not known.
 
-What is known is this. The netlist differs from the previous layout's, on which the plain read
-passed under the release bars, only in the clock network. The 26,729 flip-flops have the same
-instance names and, but for one, the same output nets (``u_sequencer.req_ready$_DFF_PP0_`` drives
-``net6397`` instead of ``net6402``). The ``equiv`` check of the final netlist against the synthesized
-one passes with no unproved point, the bench passes on the final netlist (``gatesim`` 24 of 24), and
-the project's own proof shows the routed netlist equal to the RTL in two steps. The netlist holds
-2,692 clock gates where the RTL instantiates 80, and we still take the 2,612 copies as the likeliest
-trigger, but that is not shown. A run of the check on this layout with the copies merged back into
-their gates would show it; it needs about two hours alone and was not made.
+What is known is this. The netlist differs from the previous layout's only in the clock network
+and in the placement that the kit's via resistance changed in every stage. The 26,729 flip-flops
+have the same instance names and, but for one, the same output nets
+(``u_sequencer.req_ready$_DFF_PP0_`` drives ``net6397`` instead of ``net6402``). The ``equiv`` check
+of the final netlist against the synthesized one passes with no unproved point, the bench passes
+on the final netlist (``gatesim`` 24 of 24), and the project's own proof shows the routed netlist
+equal to the RTL in two steps.
+
+The gate copies are not the trigger. We wrote a DEF of this layout with each of the 2,612 copies
+taken out and its registers' clock net joined to its original gate's output (a diagnostic script
+outside the repository, not a layout), and ran ``signoff run signoff/rybnikon_trk_eco.toml --only
+rtl -j 1`` on it with its own output folder, beside the release run below. The check took the same
+course: its proof rounds of 10:07, 10:22 and 10:36 in the whole run and of 12:37, 12:50 and 13:03
+in this one read byte-identical AIG files, as did the first round of the optimised read, and
+it ended with the same figures (2,354 of 16,598 next states, 55 of 66 outputs, 10,081 RTL registers
+unpaired) in 1 h 5 min.
+
+The release run on the same build (below) then passed every item of ``rtl`` under the release bars,
+with 2,123 of 83,205 compare points on random cycles and no optimised read. It uses other proof
+budgets (``-C 3000`` in its ABC rounds, where the ordinary run starts at ``-C 100`` and goes on at
+``-C 5000``). So on one netlist, one RTL and one configuration the ordinary run fails ``rtl`` and
+the release run passes it. Since ``gatesim``, ``equiv`` and the project's routed equivalence all
+pass, we take the ordinary run's failure to be the check's own, and the pending row's reason now
+starts with ``tool:``; the routed equivalence job (``make equivalence-routed``) stands in.
+
+Release run on the same build
+-----------------------------
+
+``make release`` ran in the same clone at 11:36, right after the whole run, on the same build and
+with four jobs (``signoff run signoff/rybnikon_trk_eco.toml -j 4 --release --out
+build/signoff_release``). It was not alone: a CI rehearsal of commit 3315038 ran beside it for its
+first 36 minutes, the ``rtl`` run on the layout without gate copies from 12:28 to 13:33, and one
+timing session of the hand-off comparison. It took 2 h 2 min::
+
+    FAIL  rtl          7 of 8 items passed, 6395 s
+          fail pending/registers: nothing fails under the pending row rybnikon_trk:rtl:registers: remove the row
+          note: not a full proof: 2123 of 83205 compare points rest on 20000 random cycles (u_fetch.ahead_allowed, ...)
+    FAIL  mutants      1 of 2 items passed, 7188 s
+          fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent, 2 set aside)
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL rybnikon_trk (not signed off): 29 passed; failed: mutants, rtl; not applicable: rebuilt, levels, faults
+
+Every other check passed with the whole run's figures (setup +0.132, hold +0.072 ns, power
+182.6 mW), and ``record`` found them equal to the ones that the whole run wrote to
+``runs/signoff.csv``. Every item of ``rtl`` itself passed; the check failed only because the
+pending row that the ordinary run needs had nothing under it. The release bars refuse a pending
+row that nothing fails under, and the ordinary run fails without one, so ``rtl`` cannot pass both
+runs while the two disagree. ``mutants`` is the draw's limit of 24 of 30 against 26.
+
+After the release run the clone was brought to commit 3c31e3b, whose flow is unchanged and whose
+hand-off scripts add the derates to the timing models, and ``make handoff`` rebuilt the views on the
+same layout, with every layout stage kept and 55 of 55 view checks passing. These are the
+views of release 1.1 (``doc/release.rst``).
 
 Before and after
 ----------------

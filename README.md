@@ -16,40 +16,38 @@ buffers in the west one, and the logic fills the centre. `doc/layout.png` is the
 
 ## Targets and results
 
-The design is **not signed off**. The layout now has a clock distribution of our own (an H-tree
-from the trunk's end to 16 x 16 tap regions, with the template's row gates copied into the regions
-of their registers; plan, Clocks, resets and test). The whole sign-off (`make signoff`, that is
+The design is **not signed off**. The layout has a clock distribution of our own (an H-tree from
+the trunk's end to 16 x 16 tap regions, with the template's row gates copied into the regions of
+their registers; plan, Clocks, resets and test). The whole sign-off (`make signoff`, that is
 `signoff run signoff/rybnikon_trk_eco.toml --record`, every group, both modes, then the project's
-own scripts) of commit 070b632, the first layout of that kind (run H7), from a clean clone,
-ended **SIGNOFF FAIL: 27 checks passed; `clocks` and `rtl` failed, `mutants` open**
-(`runs/signoff_clock_h.rst`). `clocks` failed on the clock edge behind the row gate copies (335 ps
-at the typical corner against 150 ps); the final layout, commit 640e1f5 (run H8), puts a buffer
-behind those copies and passes `clocks` 16 of 16, `slack` 39 of 39 and `electrical` 19 of 19 in a
-group run, but no whole run has judged it yet. Of the project's own scripts, the `make signoff` of
-070b632 passed all ten but the sign-off step, the clock script among them. The table gives each
-figure's run. The previous layout, whose tree the tree builder grew (whole run of 3a65b55:
+own scripts) of commit 3844cab, the final layout (run H8), from a clean clone and alone on the
+machine, ended **SIGNOFF FAIL: 28 checks passed; `rtl` failed, `mutants` open**
+(`runs/signoff_h8.rst`). Both are listed in `signoff/pending`; the row of `rtl` then named only its registers item, and its outputs failed too, so the verdict was FAIL rather than OPEN, and the row now covers the whole check. Of the project's own scripts, that
+run passed all ten but the sign-off step, and the clock script on sign-off's own extraction reads
+2.786 ns of insertion and 0.575 ns of skew at the slow corner. Release 1.1 is made from commit 3c31e3b with that layout: its release run on the same build ended SIGNOFF FAIL with 29 passed, `mutants` and `rtl` failing, but every item of `rtl` passed there, and it failed only on the pending row that the ordinary run needs (`doc/release.rst`). The table gives
+each figure's run. The previous layout, whose tree the tree builder grew (whole run of 3a65b55:
 SIGNOFF OPEN, clock insertion 3.054 ns), is recorded in `runs/signoff_eco_third.rst`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup, slow corner | 9.259 ns, slack >= 0 | +0.132 ns, met in both modes at every corner (`slack` 39 of 39); +0.069 ns on H7 | group run, 640e1f5; whole run, 070b632 |
-| pixel clock, scan shift clock | 37.037 ns, 40 ns | met | group run, 640e1f5 |
-| hold, fast corner | >= 0 | +0.072 ns; +0.081 ns on H7 | group run, 640e1f5; whole run, 070b632 |
-| port budgets | 3.7 ns in, 4.2 ns out (north); 18.5 ns (west) | `sdc`, `constrained` pass on H7; `clocks` 16 of 16 on H8 (port skew 0.126 ns, clock slew 59 ps) | whole run, 070b632; group run, 640e1f5 |
-| insertion delay, core skew (own script) | <= 3.0 ns, <= 0.6 ns | H8: slow **2.791** / 0.559 ns, typical 1.833 / 0.373, fast 1.289 / 0.262 on the flow's extraction with sign-off's capacitance factors; H7: slow 2.839 / 0.432, typical 1.872 / 0.317, fast 1.323 / 0.247 on each corner's hand-off SPEF; read without the 5 % derate, as sign-off's clock arrivals are | `runs/clock_insertion.rst`; `make signoff`, 070b632 |
+| core clock, setup, slow corner | 9.259 ns, slack >= 0 | +0.132 ns, met in both modes at every corner (`slack` 39 of 39) | whole run, 3844cab |
+| pixel clock, scan shift clock | 37.037 ns, 40 ns | met | whole run, 3844cab |
+| hold, fast corner | >= 0 | +0.072 ns | whole run, 3844cab |
+| port budgets | 3.7 ns in, 4.2 ns out (north); 18.5 ns (west) | `sdc`, `constrained`, `clocks` pass (port skew 0.126 ns, clock slew 59 ps at the registers) | whole run, 3844cab |
+| insertion delay, core skew (own script) | <= 3.0 ns, <= 0.6 ns | on sign-off's own extraction: slow **2.786** / **0.575** ns, typical 1.868 / 0.379, fast 1.338 / 0.267; on the hand-off SPEF: slow 2.791 / 0.559; read without the 5 % derate, as sign-off's clock arrivals are | `make clock-check-signoff` and `make signoff`, 3844cab |
 | clock entry and trunk | southwest corner, trunk on Metal4 and Metal5 | pin at x = 35 um on the south edge, four trunk buffers along the south corridor and up the centre spine, then the H-tree, on a rule of double width and spacing | `doc/integration.rst` |
-| manufacturability rules (own script) | zero violations | trunk layers 0, padding 0, reserved tracks 0 (also none on the 62 reserved tracks that cross a macro in a gap of its own Metal4) on H8 and H7 | rule check on 640e1f5's layout; `make signoff`, 070b632 |
-| static IR drop | 3 % a rail | 0.53 % on the worst rail, fed at 220 points a rail; power 189.1 mW on the dense run, 106.5 mW of it in the clock (116.6 mW before the gate copies) | whole run, 070b632 |
-| DRC, LVS, antennas, router DRC | clean | `drc`, `lvs`, `antenna`, `routing` pass (kit's extra DRC rules and density left out); router 0 on H8 | whole run, 070b632 |
-| electrical (slew, capacitance, fanout) | Liberty and SDC limits | `electrical` 19 of 19 | group run, 640e1f5; whole run, 070b632 |
-| equivalence | netlist equals RTL | `equiv` passes on H7; `rtl` **fails** on H7 after a second, optimised read (987 next states, 1,727 RTL registers unpaired), listed in `signoff/pending`; it passed under the release bars on the previous layout (release run of 3eb5852's build); own proof of the routed netlist: placed against RTL, routed against placed with copied gates allowed, both equivalent on H8 and H7 | whole run, 070b632; `runs/signoff_release.rst`; `make equivalence-routed` |
-| scan shift, reset from X (own scripts) | every chain shifts; no unknown control output | 16 chains of 26,729 flops shift; reset from X passes on the RTL, synthesized and routed netlists | `make signoff`, 070b632 |
-| outline, utilization | rectangle, 60 % at start | 3977.28 x 2203.74 um (8.765 mm2), 60.0 % at the floorplan, frozen; `goals` pass; 72.1 % placed after the tree | `runs/rtl_freeze.rst`; whole run, 070b632 |
-| size | about 100,000 cells, about 6 mm2 | 192,345 synthesized cells (sign-off's count); the planned size is corrected in the plan | whole run, 070b632 |
-| throughput, 64 tracks within sixteen lines | FIGURE dense_tracks 64 | 64 (bench run dense) | whole run, 070b632 |
-| results bit for bit with the model | every run | 12 of 12 bench runs pass on the RTL; `gatesim` 24 of 24 | whole run, 070b632 |
-| coverage | 90 % of lines and branches | 99.0 % of lines, 96.9 % of branches | whole run, 070b632 |
-| mutants | 26 of 30, 14 of 20 in control | **24 of 30**, the most that this draw allows; control 18 of 20 passes; patience 16 changes nothing | whole run, 070b632; `runs/mutants_sixth.rst` |
+| manufacturability rules (own script) | zero violations | trunk layers 0, padding 0, reserved tracks 0 (also none on the 62 reserved tracks that cross a macro in a gap of its own Metal4) | `make signoff`, 3844cab |
+| static IR drop | 3 % a rail | 0.52 % on the worst rail, fed at 220 points a rail; power 182.6 mW on the dense run, 100.0 mW of it in the clock (34.4 mW before the gate copies) | whole run, 3844cab |
+| DRC, LVS, antennas, router DRC | clean | `drc`, `lvs`, `antenna`, `routing` pass (kit's extra DRC rules and density left out); router 0 | whole run, 3844cab |
+| electrical (slew, capacitance, fanout) | Liberty and SDC limits | `electrical` 19 of 19 | whole run, 3844cab |
+| equivalence | netlist equals RTL | `equiv` passes; `rtl` **fails** after a second, optimised read of the RTL (2,354 next states and 55 outputs, 10,081 RTL registers unpaired), listed in `signoff/pending`; it passed under the release bars on the layout before the gate copies (release run of 3eb5852's build); own proof of the routed netlist: placed against RTL, routed against placed with copied gates allowed, both equivalent | whole run, 3844cab; `runs/signoff_release.rst`; `make equivalence-routed` |
+| scan shift, reset from X (own scripts) | every chain shifts; no unknown control output | 16 chains of 26,729 flops shift; reset from X passes on the RTL, synthesized and routed netlists | `make signoff`, 3844cab |
+| outline, utilization | rectangle, 60 % at start | 3977.28 x 2203.74 um (8.765 mm2), 60.0 % at the floorplan, frozen; `goals` pass; 72.4 % placed after the tree | `runs/rtl_freeze.rst`; whole run, 3844cab |
+| size | about 100,000 cells, about 6 mm2 | 192,345 synthesized cells (sign-off's count); the planned size is corrected in the plan | whole run, 3844cab |
+| throughput, 64 tracks within sixteen lines | FIGURE dense_tracks 64 | 64 (bench run dense) | whole run, 3844cab |
+| results bit for bit with the model | every run | 12 of 12 bench runs pass on the RTL; `gatesim` 24 of 24 | whole run, 3844cab |
+| coverage | 90 % of lines and branches | 99.0 % of lines, 96.9 % of branches | whole run, 3844cab |
+| mutants | 26 of 30, 14 of 20 in control | **24 of 30**, the most that this draw allows; control 18 of 20 passes; patience 16 changes nothing | whole run, 3844cab; `runs/mutants_sixth.rst` |
 
 ## RTL after freeze
 
@@ -72,43 +70,45 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`) and the design r
 generated cases; the RTL at P = 2, frozen, with one ECO; the testbench (twelve runs); synthesis,
 floorplan, grid, scan swap and 16 chains; placement, the clock trunk, the clock distribution of our
 own with its balance step, global and detailed routing, fill and the trunk ECO at full size; GDS;
-the hand-off views (`make handoff`, 40 view checks); the own scan, reset, clock and rule scripts,
-each seen to fail on bad inputs, and the rule script's count of wires on reserved tracks that cross
-a macro in a gap of its Metal4; equivalence of the synthesized and the routed netlist with the RTL;
-clock insertion and skew within 3.0 and 0.6 ns at every corner (own script); CI through detailed
-routing with coverage; the release run of release 1.0's build, and a release run of the previous
-layout's build that passes every check but `mutants`.
+the hand-off views (`make handoff`, 55 view checks), with timing models that carry the
+constraints' 5 % derates; the own scan, reset, clock and rule scripts, each seen to fail on bad
+inputs, and the rule script's count of wires on reserved tracks that cross a macro in a gap of its
+Metal4; equivalence of the synthesized and the routed netlist with the RTL; clock insertion and
+skew within 3.0 and 0.6 ns at every corner on sign-off's own extraction (own script); every
+sign-off check of the final layout but `rtl` and `mutants` in a whole run alone on the machine; CI
+through detailed routing with coverage; the release run of the final layout's build, and release 1.1 (`doc/release.rst`).
 
 Open (mutants and rtl in `signoff/pending` with their figures):
-- the final layout (640e1f5, run H8) has passed only a group run (`clocks`, `slack`,
-  `electrical`). A whole run of it, and the release run that follows it, are the next step;
-  release 1.1 has not been made (`doc/release.rst`).
-- `rtl`: fails on the layout of this round after a second, optimised read of the RTL, which
-  flattens unpacked arrays so that 1,727 RTL registers lose their partners. The check makes that
-  read only when its plain read leaves registers unpaired, as the release run of 3eb5852's build
-  shows, and we have not found which registers the gate copies or the new clock network leave
-  unpaired here (`runs/signoff_clock_h.rst`). The project's own two-step proof passes.
+- `rtl` (row with a `tool:` reason): on the final layout's build the check fails in the ordinary
+  run and passes every item under the release bars. In the ordinary run its plain read of the RTL
+  leaves counterexamples that name no signal, so it reads the RTL a second time with optimisation,
+  which flattens and renames unpacked arrays, and then 10,081 RTL registers lose their partners.
+  The same run on the layout with the 2,612 gate copies merged back takes the same course byte for
+  byte, so the copies are not the trigger (`runs/signoff_h8.rst`). The release bars refuse the
+  pending row that the ordinary run needs, so `rtl` fails in one of the two runs whatever the row.
+  The project's routed equivalence job stands in and passes, as do `equiv` and `gatesim`.
 - `mutants`: 24 of 30 caught against 26, in both the ECO's and the frozen RTL's draw. The six
   survivors left change nothing at the ports, or (one) only the engine's timing, which the
   interface leaves free (`runs/mutants_third.rst`); with every time-out 16 times longer the result
   is the same, since the survivors' proofs keep their limit of 20 s of CPU time
   (`runs/mutants_sixth.rst`).
-- release 1.0 was made from the build of e6a4c38 with its verdict, **not signed off** (`doc/release.rst`).
+- release 1.1 and release 1.0 are **not signed off** (`doc/release.rst`).
 
-Weaknesses found and not fixed: the clock now takes 106.5 mW on the dense run, against 34.4 mW in the whole run of
-3a65b55, because the trees to the 2,532 gate copies toggle every cycle, and the plan does not
-budget it; H8's skew on the flow's extraction is 0.559 ns, 41 ps under the limit, and has not been
-read on sign-off's parasitics; the balance step pads taps from estimates at global route; the
-trunk ECO routes the nets it repairs without the double-width rule; the placer times SRAM read
-registers on straight wires and can put them behind their SRAM (`runs/global_route_repair.rst`),
-and the balance step once clocked an SRAM after its read registers, now mended (design review,
-CK2); the timing models leave out the 5 % derates, and their comparison with sign-off was measured
-on release 1.0's layout only (`doc/handoff.rst`); global routing ends about 2,300 tracks over the
-adjusted capacity, almost all in the cell-free strips at the die's east and west edges
-(`runs/global_route_overflow.rst`); the bench's twelve runs take 40.5 to 50.7 s alone against the
-40 s that the sign-off asks; the cell count is nearly twice the first estimate; short convergence
-runs at about 10.6 cycles an iteration; the first step of the routed equivalence proves the
-netlists in settled mode; the tests of survivors 1, 11 and 30 are narrow (`runs/mutants_fourth.rst`,
+Weaknesses found and not fixed: the clock takes 100.0 mW on the dense run, against 34.4 mW in the
+whole run of 3a65b55, because the trees to the 2,612 gate copies toggle every cycle, and the plan
+does not budget it; the skew on sign-off's own extraction is 0.575 ns, 25 ps under the limit; the
+balance step pads taps from estimates at global route; the trunk ECO routes the nets it repairs
+without the double-width rule; the placer times SRAM read registers on straight wires and can put
+them behind their SRAM (`runs/global_route_repair.rst`), and the balance step once clocked an SRAM
+after its read registers, now mended (design review, CK2); each timing model's clock-to-output
+arc moves by one figure taken at 10 fF, so it falls short of a 5 % derate at large loads (66 ps at
+1.2 pF on `req_ready` at the slow corner), and the derated models have not been compared with
+sign-off's own timing (`doc/handoff.rst`); global routing ends about 2,300 tracks over the adjusted
+capacity, almost all in the cell-free strips at the die's east and west edges
+(`runs/global_route_overflow.rst`); the bench's twelve runs took 63 s in the whole run of 3844cab against
+the 40 s that the sign-off asks; the cell count is nearly twice the first estimate; short convergence runs at
+about 10.6 cycles an iteration; the first step of the routed equivalence proves the netlists in
+settled mode; the tests of survivors 1, 11 and 30 are narrow (`runs/mutants_fourth.rst`,
 `runs/mutants_fifth.rst`); the case generator does not model that the RTL takes a configuration
 word only after the earlier tracks end.
 
@@ -136,18 +136,17 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off's lock, design, bench, coverage and mutant checks on the frozen RTL, the flow
 at full size through detailed routing and the trunk ECO, the floorplan and route checks, the early
 sign-off, and equivalence of the synthesized and the routed netlist, and ends on a count of passed
-and failed steps. A rehearsal of commit 640e1f5, the final layout, in a fresh clone with an empty
-HOME passed all eight steps in 25 min 12 s (mutants open under their row, 24 of 30), beside the
-last of the whole sign-off's own scripts and a group run; the commits after it change only
-documents, run records, pictures, `runs/signoff.csv` and the pending list.
+and failed steps. A rehearsal of commit 3315038 in a fresh clone with an empty HOME passed all
+eight steps in 35 min 46 s (mutants open under their row, 24 of 30) beside the release run, and
+rebuilt the final DEF byte for byte; the commits after it change only documents, run records and
+the pending list.
 
 It needs the IHP SG13G2 kit in `$PDK_ROOT`, the tools listed in `tools/README.rst`, GNU patch, and
 the machine's `signoff` command, which is the project's sign-off. `make signoff` rebuilds to GDS and
 the hand-off views, applies the ECO patches, runs the whole sign-off of the ECO's configuration with
-`--record` and then the project's own scripts; in the run of 070b632, whose layout stages were
-already built, it took 2 h 5 min with four sign-off jobs, the machine otherwise idle for its first
-1 h 21 min, and the machine's memory in use peaked at 33.6 GiB with other runs beside
-it, on a machine with 47 GiB and no swap. `make release` runs the release bars on the same
-build; it reads `runs/signoff.csv` and cannot write it. The release run took 1 h 37 min with five
-jobs, and the machine's memory in use peaked at 39 GiB with a CI rehearsal beside it. Build
-products go to `build/`, which may be a link to a cache folder.
+`--record`, the clock script on the sign-off's own extraction, and then the project's other
+scripts. In the run of 3844cab, whose layout stages were already built, it took 2 h 34 min with
+four sign-off jobs, alone on the machine, and the machine's memory in use peaked at 31.9 GiB, on a
+machine with 47 GiB and no swap. `make release` runs the release bars on the same build; it reads
+`runs/signoff.csv` and cannot write it. The release run of the final layout took 2 h 2 min with four jobs, with a CI rehearsal and an `rtl` run beside it. Build products go to `build/`, which may be a
+link to a cache folder.
