@@ -328,6 +328,7 @@ with the clock distribution of our own, passed 8 of 8 in 27 min 37 s; its routed
 ran the fix of commit bc4794b, which reached the clone before that step started, and it rebuilt the
 final DEF byte for byte as the flow had made it. One of commit 3315038, with the derated timing
 models, passed 8 of 8 in 35 min 46 s beside the release run of H8, and rebuilt the final DEF byte
-for byte (MD5 3aeff9f2...).
+for byte (MD5 3aeff9f2...). One of commit 8764fdc, with the rtl row's new reason, passed 8 of 8
+in 26 min 25 s alone on the machine, with the same DEF.
 
 Area and cell counts of the routed layouts are in the whole sign-off record.

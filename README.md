@@ -136,10 +136,10 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off's lock, design, bench, coverage and mutant checks on the frozen RTL, the flow
 at full size through detailed routing and the trunk ECO, the floorplan and route checks, the early
 sign-off, and equivalence of the synthesized and the routed netlist, and ends on a count of passed
-and failed steps. A rehearsal of commit 3315038 in a fresh clone with an empty HOME passed all
-eight steps in 35 min 46 s (mutants open under their row, 24 of 30) beside the release run, and
-rebuilt the final DEF byte for byte; the commits after it change only documents, run records and
-the pending list.
+and failed steps. A rehearsal of commit 8764fdc in a fresh clone with an empty HOME, alone on the
+machine, passed all eight steps in 26 min 25 s (mutants open under their row, 24 of 30) and
+rebuilt the final DEF byte for byte; the commits after it change only documents. One of 3315038
+passed 8 of 8 in 35 min 46 s beside the release run.
 
 It needs the IHP SG13G2 kit in `$PDK_ROOT`, the tools listed in `tools/README.rst`, GNU patch, and
 the machine's `signoff` command, which is the project's sign-off. `make signoff` rebuilds to GDS and
