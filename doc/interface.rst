@@ -5,8 +5,8 @@ Rybnikon-TRK receives the sensor's pixel stream and the frame buffer's replay of
 frame's pyramid, and answers track requests from the fusion processor. Each request names a track,
 the frame it is for and a predicted position. The block tracks the feature from its position in the
 previous frame into the requested frame, checks the result by tracking it back, and returns a
-refined position in 1/64 pixel with a status. The track table inside the block remembers every
-track's last position, so a request carries only the prediction.
+refined position in 1/64 pixel with a status. The track table inside the block remembers each
+track's positions of its last two frames, so a request carries only the prediction.
 
 This document states what can be seen at the ports. The algorithm and its fixed-point arithmetic
 are defined in the Rybnikon-TRK plan (section Tracking function), and the reference model in
@@ -110,19 +110,22 @@ Ports
 
 Both streams use valid/ready handshakes on ``clk``. A word is transferred in a cycle in which valid
 and ready are both high. Once ``res_valid`` is high it stays high, with ``res_data`` unchanged,
-until the word is taken. ``req_ready`` may fall without a transfer. In functional mode
-``scan_en`` and ``test_mode`` must be low.
+until the word is taken. A request word may change or be withdrawn until it is taken. ``req_ready``
+may fall without a transfer. In functional mode ``scan_en`` and ``test_mode`` must be low.
 
 Sensor stream
 -------------
 
-The sensor sends frames of 480 lines of 640 pixels. ``sen_fval`` is high from before the first
-line to after the last, and ``sen_lval`` is high for the 640 pixels of each line, one pixel on each
-rising edge of ``pix_clk``. The block counts lines from the rise of ``sen_fval`` and pixels from the
-rise of ``sen_lval``. Pixels beyond the 640th of a line and lines beyond the 480th are ignored. A
-line with fewer pixels is never complete, so tracks that need it are answered with a status (see
-Statuses). Line and frame blanking may have any length. At 858 x 525 clocks a frame, 60 frames/s
-arrive at 27 MHz.
+The sensor sends frames of 480 lines of 640 pixels. ``sen_fval`` is high from before the first line
+to after the last, and ``sen_lval`` is high for the 640 pixels of each line, one pixel on each
+rising edge of ``pix_clk``. A sensor frame starts at its first pixel, not at the rise of
+``sen_fval``, and a ``sen_fval`` pulse without pixels starts no frame. The block counts lines from
+the rise of ``sen_fval`` and pixels from the rise of ``sen_lval``. Pixels beyond the 640th of a line
+and lines beyond the 480th are ignored. A line with fewer pixels is never complete, so tracks that
+need it are answered with a status (see Statuses). A frame may have fewer lines. Rows that do not
+arrive are never complete. Line and frame blanking may have any length. ``pix_clk`` may stop in line
+or frame blanking, and the block goes on when it runs again. At 858 x 525 clocks a frame, 60
+frames/s arrive at 27 MHz.
 
 Replay stream
 -------------
@@ -152,11 +155,12 @@ zero), followed by the row's pixels two a beat, the even pixel in bits 7:0 and t
      - 81
      - 4r + 4
 
-``rpl_fval`` rises before the first header of a replay frame and falls after its last beat. The
-replay that starts while sensor frame f is the newest started frame belongs to frame f, that is, it
-carries the image that frame f is tracked from. Rows of each level must come in increasing order. A
-row whose number is not greater than the last row received for its level in this replay frame, or
-is out of range, is dropped. A burst with fewer pixels than the row's width is never complete.
+``rpl_fval`` rises before the first header of a replay frame and falls after its last beat. A replay
+frame starts at its first header. The replay that starts while sensor frame f is the newest started
+frame belongs to frame f, that is, it carries the image that frame f is tracked from. Rows of each
+level must come in increasing order. A row whose number is not greater than the last row received
+for its level in this replay frame, or is out of range, is dropped. A burst with fewer pixels than
+the row's width is never complete. Beats beyond the row's width are ignored.
 
 **Condition of use.** The frame buffer sends row r of level L during sensor line 2^L r + D_L of
 the frame that the replay belongs to, with D = (20, 15, 4), as the table gives. Line numbers count
@@ -194,26 +198,37 @@ Bits 63:62 give the kind of request.
      - reserved
      - answered with ``INVALID``
 
-Bits not named above are ignored.
+Bits not named above are ignored. ``INVALID`` returns the request's bits 15:0, 31:16, 40:32 and
+47:44 in the x, y, ID and frame fields, also for an ID that waits or runs.
 
-Frames are counted by the block from 0, the first sensor frame to start after the core reset, and
-the frame field holds that count modulo 16. Before any frame has started the newest frame is taken
-as 15. A track request for frame f is judged against the newest started frame F by
-d = (f − F) mod 16: d = 0 is the current frame, 1 to 7 a frame still to come, for which the
-request waits, and 8 to 15 a frame that has passed, which is answered ``LATE`` at once.
+Frames are counted by the block from 0, the first sensor frame that it counts after the core reset
+(see Resets), and the frame field holds that count modulo 16. Before any frame has started the
+newest frame is taken as 15. A track request for frame f is judged against the newest started frame
+F by d = (f − F) mod 16: d = 0 is the current frame, 1 to 7 a frame still to come, for which the
+request waits, and 8 to 15 a frame that has passed, which is answered ``LATE`` at once. At
+acceptance the first that applies is answered: ``INVALID``, ``DUPLICATE``, ``NEW_TRACK``, ``LATE``
+for a passed frame, ``NO_HISTORY``, ``OUT_OF_BAND``.
 
 A **new track** request records its position as the track's position in frame f, with no tracking,
 and is answered ``NEW_TRACK`` at once. It starts a track, or restarts one that was lost.
 
 A **track** request needs the track's position in frame f − 1 in the table, which either a new track
 request for frame f − 1 or a track answered ``OK`` in frame f − 1 leaves there. Without it the
-request is answered ``NO_HISTORY``. A track whose predicted row lies more than 6 rows (384 units)
-from its previous row is answered ``OUT_OF_BAND`` at once. Every other track request waits until
-the bands hold all the rows that it may read (the plan, section Eligibility), and then runs.
+request is answered ``NO_HISTORY``, at once, also for a frame still to come. A track whose predicted
+row lies more than 6 rows (384 units) from its previous row is answered ``OUT_OF_BAND`` at once.
+Every other track request waits until the bands hold all the rows that it may read (the plan,
+section Eligibility), and then runs.
 
-A **configuration** request waits until every earlier request has been answered, with
-``req_ready`` low, and then applies to every later request. It has no result. The iteration limit is
-taken as 1 when 0 and as 10 when above 10.
+The table keeps two entries of each track, one for each frame parity. A new track request, a track
+request that waits, and the end of a track that waited or ran write the entry of frame f, which
+replaces the other entry of that parity. An answer decided at acceptance (``LATE`` for a passed
+frame, ``NO_HISTORY``, ``OUT_OF_BAND`` of the prediction) loses the entry of frame f where the table
+holds one, and no other. Only the entry of frame f − 1 itself is history, however long ago an entry
+with the same frame number was written.
+
+A **configuration** word is taken at once. ``req_ready`` then stays low until every earlier request
+has been answered, and the configuration applies to every later request. It has no result. The
+iteration limit is taken as 1 when 0 and as 10 when above 10.
 
 .. list-table:: Configuration after reset
    :header-rows: 1
@@ -348,7 +363,8 @@ Order and shared resources
        can overtake running tracks
    * - results under back-pressure
      - nothing is lost. Tracks that end wait for the result port, and ``req_ready`` falls once
-       the result queue is full
+       the result queue is full. A track counts as answered once it ends, even while its result
+       waits for the port. A new request for it is judged against the table as the track left it
    * - the bank ports between the fetch, the template unit and the band writer
      - inside the block, and not visible at the ports, except that throughput follows
        the plan, section Throughput
@@ -356,9 +372,12 @@ Order and shared resources
 Resets
 ------
 
-Each reset is asserted asynchronously, at any time, and released through a synchronizer in its own
-clock domain. Each is also taken into the other domain, so that both sides of the two pixel FIFOs
-clear together. Both clocks must run while a reset is released.
+``rst_n`` is asserted asynchronously, at any time, and clears both clock domains at once. It is
+released through a synchronizer in each domain. ``pix_rst_n`` may also fall at any time. It is
+sampled in the pixel domain through a two-flop synchronizer, for its assertion as well as its
+release, so it acts from the second rising edge of ``pix_clk`` after it falls, and it resets nothing
+in the ``clk`` domain. ``pix_clk`` must run while a reset is low for its minimum time, and both
+clocks must run while a reset is released.
 
 .. list-table::
    :header-rows: 1
@@ -372,23 +391,28 @@ clear together. Both clocks must run while a reset is released.
      - clears the whole block. Every waiting and running track is lost with no result, and the
        configuration returns to its reset values. After release the track table is cleared,
        which takes 1,040 ``clk`` cycles, with ``req_ready`` low. ``res_valid`` is low from the
-       assertion on. Sensor and replay data are dropped until the next rise of ``sen_fval`` or
-       ``rpl_fval`` after release. Frames count from 0 again
+       assertion on. Sensor and replay data are dropped until a frame is taken after the release
+       (see below). Frames count from 0 again
    * - ``pix_rst_n``
      - 4 ``pix_clk`` periods (148.2 ns)
-     - clears the pixel input registers and both FIFOs. Sensor and replay data are dropped from
-       the assertion until the next rise of ``sen_fval`` or ``rpl_fval`` after release. The track
-       table, the configuration, the frame count and every track are kept. Rows that were cut
-       short are never complete, so tracks that need them wait and are answered ``LATE`` once their
-       frame has passed, or ``MISSING_ROW`` if a later row of that band completes in the same frame.
-       A running track whose rows are all written ends normally
+     - clears the pixel input registers from the second rising edge of ``pix_clk`` after the
+       assertion. Words that the pixel side took before that reach the core. Sensor and replay data
+       are then dropped until a frame is taken after the release (see below). The track table, the
+       configuration, the frame count and every track are kept. Rows that were cut short are never
+       complete, so tracks that need them wait and are answered ``LATE`` once their frame has
+       passed, or ``MISSING_ROW`` if a later row of that band completes in the same frame. A running
+       track whose rows are all written ends normally
    * - both
      - 4 ``pix_clk`` periods
      - as ``rst_n``
 
-The minimum covers two ``pix_clk`` edges inside the reset synchronizer of the pixel domain, where
-the core reset arrives, and a margin of two more. ``req_ready`` stays low in the first cycle after a
-reset ends. A request held on the port then is taken once the table is clear.
+The minimum covers the two ``pix_clk`` edges of the pixel domain's synchronizer and a margin of two
+more. The pixel side takes its first sample on the third rising edge of ``pix_clk`` after the
+release. A frame is taken only if its ``sen_fval`` or ``rpl_fval`` is low on that edge or a later
+one before it rises. A sensor frame that rises earlier is dropped whole and is not counted. After
+``pix_rst_n`` alone, the block's frame count then stays one behind the sensor's. ``req_ready`` stays
+low in the first cycle after a reset ends. A request held on the port then is taken once the table
+is clear.
 
 With ``test_mode`` high, the synchronizers are bypassed and both domains take their resets straight
 from the pins, so that the scan test controls them.

@@ -392,7 +392,7 @@ Memories
      - bank 2k + e holds the rows r with r mod 4 = k, words with parity e
    * - ``u_track_table``
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
-     - word 2 ID + (f mod 2): the track's entry for frame f
+     - word 2 ID + (f mod 2): the track's entry for the last frame f of that parity
    * - ``u_line_buf0``
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - partial vertical sums of the level-1 filter, one a level-1 column
@@ -500,7 +500,8 @@ bands, the frame it holds, its newest complete row, its lowest intact row and a 
 rows below the newest are complete. A waiting track of frame f is judged against each band in turn:
 
 - ``LATE`` if the band holds a later frame than f, or holds f with its lowest intact row above lo;
-- ``MISSING_ROW`` if it holds f and a row from lo up to the newest is absent;
+- ``MISSING_ROW`` if it holds f and a row from lo to hi that lies below the band's newest row is
+  absent;
 - wait if it holds an earlier frame, or its newest row is below hi;
 
 and starts when every band allows it. ``LATE`` wins over ``MISSING_ROW``, and both over waiting. A

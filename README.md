@@ -102,15 +102,16 @@ without the double-width rule; the placer times SRAM read registers on straight 
 them behind their SRAM (`runs/global_route_repair.rst`), and the balance step once clocked an SRAM
 after its read registers, now mended (design review, CK2); each timing model's clock-to-output
 arc moves by one figure taken at 10 fF, so it falls short of a 5 % derate at large loads (66 ps at
-1.2 pF on `req_ready` at the slow corner), and the derated models have not been compared with
-sign-off's own timing (`doc/handoff.rst`); global routing ends about 2,300 tracks over the adjusted
+1.2 pF on `req_ready` at the slow corner), and against sign-off's own timing at the slow corner the
+models' pixel-input hold is up to 0.19 ns optimistic, while typical and fast were not compared
+(`doc/handoff.rst`, section Final layout, with the derates); global routing ends about 2,300 tracks over the adjusted
 capacity, almost all in the cell-free strips at the die's east and west edges
 (`runs/global_route_overflow.rst`); the bench's twelve runs took 63 s in the whole run of 3844cab against
 the 40 s that the sign-off asks; the cell count is nearly twice the first estimate; short convergence runs at
 about 10.6 cycles an iteration; the first step of the routed equivalence proves the netlists in
 settled mode; the tests of survivors 1, 11 and 30 are narrow (`runs/mutants_fourth.rst`,
-`runs/mutants_fifth.rst`); the case generator does not model that the RTL takes a configuration
-word only after the earlier tracks end.
+`runs/mutants_fifth.rst`); the case generator does not model that the RTL, which takes a configuration
+word at once, then holds `req_ready` low until the earlier tracks end.
 
 ## Using the repository
 
