@@ -7,6 +7,7 @@
     "rtl/trk_clock_gate.sv",
     "rtl/trk_sync.sv",
     "rtl/trk_reset_sync.sv",
+    "rtl/trk_reset_sample.sv",
     "rtl/trk_async_fifo.sv",
     "rtl/trk_band_queue.sv",
     "rtl/trk_band_state.sv",

@@ -35,11 +35,8 @@ module rybnikon_trk #(
 
     // Resets
     logic core_rst_n;
-    logic pix_domain_rst_n;
-    logic fifo_rst_n;
-    logic either_rst_n;
-
-    assign either_rst_n = rst_n & pix_rst_n;
+    logic pix_core_rst_n;
+    logic pix_input_rst_n;
 
     trk_reset_sync u_reset_core (
         .clk       (clk),
@@ -50,16 +47,20 @@ module rybnikon_trk #(
 
     trk_reset_sync u_reset_pix (
         .clk       (pix_clk),
-        .rst_in_n  (either_rst_n),
+        .rst_in_n  (rst_n),
         .test_mode (test_mode),
-        .rst_out_n (pix_domain_rst_n)
+        .rst_out_n (pix_core_rst_n)
     );
 
-    trk_reset_sync u_reset_fifo (
-        .clk       (clk),
-        .rst_in_n  (either_rst_n),
+    // pix_rst_n is sampled on assertion as well as release, so that the input registers it
+    // clears change only on a pix_clk edge. The FIFO write sides, which it leaves alone, sample
+    // those registers and would otherwise take a clear that lands just before their edge.
+    trk_reset_sample u_reset_input (
+        .clk       (pix_clk),
+        .clear_n   (rst_n),
+        .rst_in_n  (pix_rst_n),
         .test_mode (test_mode),
-        .rst_out_n (fifo_rst_n)
+        .rst_out_n (pix_input_rst_n)
     );
 
     // Pixel input and FIFOs
@@ -73,8 +74,9 @@ module rybnikon_trk #(
     trk_pixel_in u_pixel_in (
         .clk        (clk),
         .pix_clk    (pix_clk),
-        .pix_rst_n  (pix_domain_rst_n),
-        .fifo_rst_n (fifo_rst_n),
+        .pix_rst_n  (pix_input_rst_n),
+        .wr_rst_n   (pix_core_rst_n),
+        .rd_rst_n   (core_rst_n),
         .sen_data   (sen_data),
         .sen_fval   (sen_fval),
         .sen_lval   (sen_lval),

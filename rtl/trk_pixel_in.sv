@@ -3,7 +3,8 @@ module trk_pixel_in (
     input  logic        clk,
     input  logic        pix_clk,
     input  logic        pix_rst_n,
-    input  logic        fifo_rst_n,
+    input  logic        wr_rst_n,
+    input  logic        rd_rst_n,
 
     input  logic [7:0]  sen_data,
     input  logic        sen_fval,
@@ -98,12 +99,12 @@ module trk_pixel_in (
 
     trk_async_fifo #(.WIDTH(10), .DEPTH_LOG2(4)) u_sen_fifo (
         .wr_clk   (pix_clk),
-        .wr_rst_n (pix_rst_n),
+        .wr_rst_n (wr_rst_n),
         .wr_valid (sen_take),
         .wr_data  ({sen_frame_fresh | sen_fval_rise, ~sen_in_line, sen_data_q}),
         .wr_full  (sen_full),
         .rd_clk   (clk),
-        .rd_rst_n (fifo_rst_n),
+        .rd_rst_n (rd_rst_n),
         .rd_valid (sv_valid),
         .rd_ready (sv_ready),
         .rd_data  (sv_entry)
@@ -151,12 +152,12 @@ module trk_pixel_in (
 
     trk_async_fifo #(.WIDTH(20), .DEPTH_LOG2(4)) u_rpl_fifo (
         .wr_clk   (pix_clk),
-        .wr_rst_n (pix_rst_n),
+        .wr_rst_n (wr_rst_n),
         .wr_valid (rpl_take),
         .wr_data  ({rpl_frame_fresh | rpl_fval_rise, ~rpl_in_row, rpl_level_q, rpl_data_q}),
         .wr_full  (rpl_full),
         .rd_clk   (clk),
-        .rd_rst_n (fifo_rst_n),
+        .rd_rst_n (rd_rst_n),
         .rd_valid (rv_valid),
         .rd_ready (rv_ready),
         .rd_data  (rv_entry)

@@ -99,14 +99,16 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+to = ["u_reset_core.meta", "u_reset_core.held", "u_reset_pix.meta", "u_reset_pix.held", "u_reset_input.meta", "u_reset_input.held"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through a synchronizer in each domain"
+reason = "core reset, asserted asynchronously and released through a synchronizer in each domain. It also clears the pixel reset's synchronizer, so both domains see it at once"
 
 [[crossing]]
 scheme = "reset"
 from = ["pix_rst_n"]
+to = ["u_reset_input.meta"]
 modes = ["func"]
-reason = "pixel reset, asserted asynchronously and released through a synchronizer in each domain"
+reason = "pixel reset, taken into pix_clk through a two-flop synchronizer on assertion as well as release, so it clears the pixel input registers only on pix_clk edges. The FIFO pointers and words are cleared by the core reset only, and nothing in the clk domain is reset by it"
 
 # Result bits 43:41 and 63:58 are zero by the interface's result format
 [[allow]]
