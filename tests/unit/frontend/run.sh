@@ -42,7 +42,7 @@ mkdir -p "$out"
 lint_wrappers() {
     local top
     printf '`verilator_config\nlint_off -file "%s/*"\n' "$kit" >"$out/kit_waivers.vlt"
-    for top in trk_sram_1024x64 trk_sram_512x32 trk_sram_256x32 trk_clock_gate trk_reset_sync; do
+    for top in trk_sram_1024x64 trk_sram_512x32 trk_sram_256x32 trk_clock_gate trk_reset_sync trk_reset_sample; do
         "$verilator" --lint-only -Wall -Wno-DECLFILENAME -Wno-TIMESCALEMOD -Wno-SPECIFYIGN +define+FUNCTIONAL \
             --top-module "$top" "$out/kit_waivers.vlt" "$rtl/$top.sv" "${sram_models[@]}" \
             "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
@@ -116,9 +116,11 @@ for test in "${tests[@]}"; do
             fi
             ;;
         pixel_in)
-            if build pixel_in "$here/tb_pixel_in.sv" "$rtl/trk_pixel_in.sv" "$rtl/trk_async_fifo.sv" "$rtl/trk_sync.sv"; then
+            if build pixel_in "$here/tb_pixel_in.sv" "$rtl/trk_pixel_in.sv" "$rtl/trk_async_fifo.sv" "$rtl/trk_sync.sv" \
+                    "$rtl/trk_reset_sync.sv" "$rtl/trk_reset_sample.sv"; then
                 run pixel_in pass "$out/pixel_in/Vtb_pixel_in"
                 run pixel_in_broken fail "$out/pixel_in/Vtb_pixel_in" +corrupt=1
+                run pixel_in_old_resets fail "$out/pixel_in/Vtb_pixel_in" +old_resets
             else
                 record pixel_in fail
             fi
