@@ -56,7 +56,7 @@ set_output_delay {*}$pixel_edge -min 0.0 [get_ports {scan_out[15]}]
 # Resets
 set reset_inputs [get_ports {rst_n pix_rst_n}]
 set_input_delay {*}$core_edge 0.0 $reset_inputs
-# Both resets are asserted asynchronously and released through two-flop synchronizers, so their
+# Both resets enter through two-flop synchronizers (pix_rst_n for its assertion too), so their
 # paths are bounded to one core period instead of being timed against a clock edge.
 set_max_delay 9.259 -ignore_clock_latency -from $reset_inputs
 # No hold check on an asynchronous reset, since its release is resynchronized in each domain.

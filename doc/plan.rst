@@ -183,9 +183,9 @@ Units
      - request parsing, configuration, the track table ``u_track_table``, the 512 waiting
        tracks, eligibility, the start of both passes, the rejection test and the result queue
 
-The wrappers ``trk_sram_1024x64``, ``trk_sram_512x32``, ``trk_sram_256x32``,
-``trk_clock_gate``, ``trk_sync``, ``trk_reset_sync`` and ``trk_async_fifo`` hold every macro,
-kit cell and synchronizer. Only ``trk_pixel_in`` and the write side of the FIFOs run on ``pix_clk``.
+The wrappers ``trk_sram_1024x64``, ``trk_sram_512x32``, ``trk_sram_256x32``, ``trk_clock_gate``,
+``trk_sync``, ``trk_reset_sync``, ``trk_reset_sample`` and ``trk_async_fifo`` hold every macro, kit
+cell and synchronizer. Only ``trk_pixel_in`` and the write side of the FIFOs run on ``pix_clk``.
 
 Unit interfaces
 ~~~~~~~~~~~~~~~
@@ -203,10 +203,14 @@ Buses of several lanes are packed with lane 0 in the low bits.
      - meaning
    * - ``pix_clk``, ``pix_rst_n``
      - in
-     - pixel clock and the pixel-domain reset (either pin reset, synchronized to ``pix_clk``)
-   * - ``fifo_rst_n``
+     - pixel clock and the reset of the input registers and framing (``pix_rst_n`` sampled on
+       ``pix_clk`` for assertion and release, or ``rst_n`` at once)
+   * - ``wr_rst_n``
      - in
-     - read-side reset of both FIFOs (either pin reset, synchronized to ``clk``)
+     - write-side reset of both FIFOs (``rst_n``, released on ``pix_clk``)
+   * - ``rd_rst_n``
+     - in
+     - read-side reset of both FIFOs (the core reset)
    * - ``sen_*``, ``rpl_*``
      - in
      - the pins
@@ -706,11 +710,15 @@ them out of its count, so that they move with their tap and keep their lead. Ins
 the registers and the SRAM clock pins, both measured by ``scripts/check_clock.tcl`` on the routed
 database at every corner. ``pix_clk`` has a small tree in the west region.
 
-Each reset is asserted asynchronously and released by ``trk_reset_sync`` (two flops) in its own
-domain, and also in the other domain for the pixel FIFOs. The FIFOs carry Gray-coded pointers
-through two-flop ``trk_sync`` cells. The sensor FIFO holds 16 entries of 10 bits (frame start, line
-start, pixel) and the replay FIFO 16 entries of 20 bits (frame start, row start, level, data). The
-core reads at most one entry a cycle from each, four times the pixel rate.
+``rst_n`` is asserted asynchronously in both domains and released by ``trk_reset_sync`` (two flops)
+in each. ``pix_rst_n`` goes through ``trk_reset_sample``, two flops on ``pix_clk`` that take its
+assertion as well as its release, and it clears only the input registers and the framing. The FIFO
+pointers and words are cleared by the core reset alone, so a pixel reset never moves a pointer that
+the other side samples, and no register in the ``clk`` domain sees it except through the FIFO. The
+FIFOs carry Gray-coded pointers through two-flop ``trk_sync`` cells. The sensor FIFO holds 16
+entries of 10 bits (frame start, line start, pixel) and the replay FIFO 16 entries of 20 bits (frame
+start, row start, level, data). The core reads at most one entry a cycle from each, four times the
+pixel rate.
 
 Scan is full and mux-D. Flops are swapped to scan flops after the floorplan and stitched by location
 after the first global placement, into 15 chains on ``clk`` and one on ``pix_clk``, so that no
