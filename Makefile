@@ -22,7 +22,7 @@ FLOW_CORNERS := $(FLOW_BASE) flow/open_corners.tcl $(LAYOUT_TOOL_INPUTS)
 FLOORPLAN_INPUTS := $(FLOW_BASE) flow/floorplan.tcl flow/macros.tcl flow/tracks.tcl flow/pins.tcl \
     flow/scan_swap.tcl flow/power.tcl
 
-.PHONY: all synth floorplan place cts route check-route equivalence-routed gds handoff scan-check xreset xreset-routed clock-check clock-check-signoff rule-check signoff-run eco-rtl release check-floorplan early equivalence signoff-front signoff picture versions test clean
+.PHONY: all synth floorplan place cts route check-route equivalence-routed gds handoff scan-check xreset xreset-routed clock-check clock-check-signoff rule-check signoff-run eco-rtl release check-floorplan early equivalence signoff-front throughput signoff picture versions test clean
 
 all: place
 
@@ -94,6 +94,12 @@ early:
 
 signoff-front:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 12 --out $(BUILD)/signoff_front
+
+# The dense bursts at both accepted P, each from a bench build of its own
+throughput:
+	@failed=0; \
+	for p in 2 3; do BENCH_P=$$p scripts/run_bench.sh dense || failed=$$((failed + 1)); done; \
+	test $$failed -eq 0
 
 # GDS of the final layout, and its picture
 gds: route
@@ -203,7 +209,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 # Runs every check even after one fails, and ends on a count of both
-TEST_STEPS := signoff-front place check-floorplan early equivalence route check-route equivalence-routed
+TEST_STEPS := signoff-front throughput place check-floorplan early equivalence route check-route equivalence-routed
 test:
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \

@@ -21,6 +21,8 @@ MAGIC = 0x5259424E494B4F4E
 
 OP_REQUEST, OP_CORE_RESET, OP_PIXEL_RESET, OP_BOTH_RESETS, OP_END, OP_HOLD = 1, 2, 3, 4, 5, 6
 LATE_ALLOWED, OPTIONAL, DENSE, CONVERGENCE = 1, 2, 4, 8
+# Flag bits 7:4 number the burst of a dense expectation
+BURST_SHIFT = 4
 
 REPLAY_START = (8, 340, 510)
 REPLAY_LAST_LINE = 500
@@ -54,6 +56,8 @@ LOSS_WINDOW_LINES = 8
 
 # Row 24 (1536) is the first row divisible by 8 whose level-2 template lies in the image.
 TOP_ROW = 1536
+# Rows of the dense bursts
+DENSE_ROWS = (40, 72)
 
 COMPLETE, ABSENT, UNCERTAIN = "complete", "absent", "uncertain"
 INFINITY = float("inf")
@@ -620,32 +624,46 @@ def edge_sensitive(run, job, trace):
 # Runs
 
 def build_dense():
-    # The scene moves down by 1.25 rows and the predictions miss that, so every track
-    # corrects downward at level 2, the case that would hold contexts waiting for rows if
-    # eligibility did not cover the whole vertical range.
+    # The plan's worst burst, twice: 64 tracks on one row divisible by 8, half at each edge,
+    # predicted from the scene motion, so that all 64 have one midpoint and start together.
+    # With the motion of 21 units, a track from x = 39,540 on meets the right border.
     run = Run("dense", scene_for("dense", 21, 80), line_clocks=858, frame_lines=525,
               short_lines=False, junk=False, early=False)
-    rng = random.Random("dense")
-    tracks = []
-    for track_id, x in enumerate(spread(1280, 39104, 64)):
-        u = (x, TOP_ROW)
-        v = (u[0] + run.scene["mx"] + rng.randint(-16, 16), TOP_ROW + rng.randint(-8, 8))
-        tracks.append((track_id, u, v))
-    run.full = needed_lines([(u, v) for _, u, v in tracks])
+    xs = spread(1200, 4000, 32) + spread(37000, 39520, 32)
+    bursts = []
+    for burst, row in enumerate(DENSE_ROWS):
+        tracks = []
+        for index, x in enumerate(xs):
+            u = (x, row * 64)
+            tracks.append((64 * burst + index, u, (x + run.scene["mx"], u[1] + run.scene["my"])))
+        bursts.append(tracks)
+    run.full = needed_lines([(u, v) for tracks in bursts for _, u, v in tracks])
     start = (0, 0, 0)
-    start_tracks(run, start, tracks)
-    run.request(start, model.configuration_word(threshold=0))
-    request_tracks(run, start, tracks, flags=LATE_ALLOWED | DENSE)
+    for tracks in bursts:
+        start_tracks(run, start, tracks)
+    run.request(start, model.configuration_word(limit=10, threshold=0, rejection=64,
+                                                texture=65536))
+    for burst, tracks in enumerate(bursts):
+        request_tracks(run, start, tracks, flags=LATE_ALLOWED | DENSE | (burst << BURST_SHIFT))
 
     def check(expectations, traces):
         items = tracked(expectations)
-        require(run, len(items) == 64, "expected 64 tracks, got %d" % len(items))
+        require(run, len(items) == 64 * len(bursts), "expected %d tracks, got %d"
+                % (64 * len(bursts), len(items)))
         require(run, all(fields(item)["status"] == model.OK and fields(item)["iterations"] == 60
                          for item in items), "every dense track must be OK at 60 iterations")
+        spans = []
+        for burst in range(len(bursts)):
+            jobs = [item["job"] for item in items if item["flags"] >> BURST_SHIFT == burst]
+            ready = {max(job["verdict"][1], job["accepted"]) for job in jobs}
+            require(run, len(jobs) == 64 and len({job["c"] for job in jobs}) == 1
+                    and len(ready) == 1, "the 64 tracks of burst %d must start together" % burst)
+            released = run.when(ready.pop())
+            spans.append("row %d from line %d" % (DENSE_ROWS[burst], released[1]))
         xs = [item["job"]["u"][0] for item in items]
         require(run, min(xs) < 1400 and max(xs) > 38900, "tracks must reach both image edges")
-        return "64 OK at 60 iterations, x from %.1f to %.1f pixels, worst error %d/64" % (
-            min(xs) / 64, max(xs) / 64, converged(run, items))
+        return "64 OK at 60 iterations in each burst (%s), worst error %d/64" % (
+            ", ".join(spans), converged(run, items))
     return run, check
 
 

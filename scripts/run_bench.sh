@@ -5,8 +5,20 @@ set -u
 cd "$(dirname "$0")/.."
 
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
-BUILD=${BENCH_BUILD:-build/bench}
 PERIOD_NS=9.259
+
+# BENCH_P builds the design at another P, in a folder of its own
+P=${BENCH_P:-2}
+if [ "$P" = 2 ]; then
+  BUILD=${BENCH_BUILD:-build/bench}
+  P_OPTIONS=()
+elif [ "$P" = 3 ]; then
+  BUILD=${BENCH_BUILD:-build/bench_p3}
+  P_OPTIONS=(-GP=3 +define+BENCH_SETS_P)
+else
+  echo "BENCH_P must be 2 or 3, not $P" >&2
+  exit 2
+fi
 
 # run name and its plusargs
 declare -A PLUSARGS=(
@@ -40,7 +52,7 @@ CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$BUILD"
 start=$(date +%s)
 if ! verilator --binary --timing -j 2 -Wno-fatal --top-module rybnikon_trk_tb \
-    -Mdir "$BUILD/obj" -o bench +define+FUNCTIONAL \
+    -Mdir "$BUILD/obj" -o bench +define+FUNCTIONAL "${P_OPTIONS[@]}" \
     rtl/*.sv \
     "$SRAM/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
     "$SRAM/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
@@ -52,7 +64,7 @@ if ! verilator --binary --timing -j 2 -Wno-fatal --top-module rybnikon_trk_tb \
   echo "build failed, see $BUILD/build.log"
   exit 1
 fi
-echo "built in $(( $(date +%s) - start )) s"
+echo "built at P = $P in $(( $(date +%s) - start )) s"
 
 # Runs
 failed=0

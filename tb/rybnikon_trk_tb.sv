@@ -1,7 +1,9 @@
 // Self-checking top-level testbench of rybnikon_trk
 `timescale 1ps / 1ps
 
-module rybnikon_trk_tb;
+module rybnikon_trk_tb #(
+    parameter int P = 2
+);
   import rybnikon_scene_pkg::*;
 
   localparam longint PIX_PS = 37037;
@@ -21,6 +23,16 @@ module rybnikon_trk_tb;
   localparam int REPLAY_LAST_LINE = 500;
   localparam int REPLAY_LEVEL1_START = 340;
   localparam longint TABLE_CLEAR_CYCLES = 1040;
+
+  // Dense bursts
+  localparam int MAX_BURSTS = 16;
+  localparam int BURST_FIRST = 7;
+  localparam int BURST_LAST = 57;
+  localparam longint READ_CYCLES = (8 + P - 1) / P;
+  // Every band write may stall the fetch for one cycle, and at most 1,680 of them fall in
+  // the 20,592 cycles of six standard lines.
+  localparam longint WINDOW_CYCLES = 20592;
+  localparam longint WINDOW_WRITES = 1680;
 
   localparam logic [3:0] ST_OK = 4'd0;
   localparam logic [3:0] ST_FB_REJECT = 4'd1;
@@ -49,7 +61,13 @@ module rybnikon_trk_tb;
   logic        rpl_fval = 1'b0;
   logic [15:0] scan_out;
 
+  // The signed-off bench builds the design with its own parameters, and only the
+  // script's other builds define BENCH_SETS_P.
+`ifdef BENCH_SETS_P
+  rybnikon_trk #(.P(P)) dut (
+`else
   rybnikon_trk dut (
+`endif
     .clk       (clk),
     .rst_n     (rst_n),
     .pix_clk   (pix_clk),
@@ -133,6 +151,7 @@ module rybnikon_trk_tb;
   // Expectations
   logic [63:0] expect_result [MAX_EXPECTATIONS];
   logic [3:0]  expect_flags [MAX_EXPECTATIONS];
+  int          expect_burst [MAX_EXPECTATIONS];
   bit          expect_matched [MAX_EXPECTATIONS];
   int          required_left = 0;
   bit          dense_run = 1'b0;
@@ -158,9 +177,13 @@ module rybnikon_trk_tb;
   int matched_exact = 0;
   int matched_late = 0;
   int unexpected = 0;
-  int dense_tracks = 0;
-  longint dense_first = -1;
-  longint dense_last = -1;
+  int     burst_answers [MAX_BURSTS];
+  int     burst_exact [MAX_BURSTS];
+  longint burst_first [MAX_BURSTS];
+  longint burst_last [MAX_BURSTS];
+  longint burst_from [MAX_BURSTS];
+  longint burst_to [MAX_BURSTS];
+  longint burst_iterations [MAX_BURSTS];
   longint converge_first = -1;
   longint converge_last = -1;
   longint converge_iterations = 0;
@@ -328,6 +351,7 @@ module rybnikon_trk_tb;
     for (int i = 0; i < expect_count; i++) begin
       expect_result[i] = expect_words[2 * i];
       expect_flags[i] = expect_words[2 * i + 1][3:0];
+      expect_burst[i] = int'(expect_words[2 * i + 1][7:4]);
       expect_matched[i] = 1'b0;
       if ($isunknown(expect_words[2 * i]) || $isunknown(expect_words[2 * i + 1]))
         return bad_case($sformatf("expectation %0d is missing from %s", i, expect_path));
@@ -337,6 +361,11 @@ module rybnikon_trk_tb;
     end
 
     foreach (pending_count[id]) pending_count[id] = 0;
+    foreach (burst_answers[b]) begin
+      burst_answers[b] = 0;
+      burst_exact[b] = 0;
+      burst_iterations[b] = 0;
+    end
     core_release = (RESET_EDGES * PIX_PS) / clk_ps + 1;
     pixel_release = core_release;
 
@@ -544,6 +573,20 @@ module rybnikon_trk_tb;
     return -1;
   endfunction
 
+  // Steady rate of a burst, from its 7th to its 57th result
+  function automatic void take_dense(int burst, logic [63:0] result, bit late_form);
+    int answer;
+    answer = ++burst_answers[burst];
+    if (!late_form) burst_exact[burst]++;
+    if (answer == 1) burst_first[burst] = cycle;
+    burst_last[burst] = cycle;
+    if (answer == BURST_FIRST) burst_from[burst] = cycle;
+    if (answer > BURST_FIRST && answer <= BURST_LAST) begin
+      burst_to[burst] = cycle;
+      burst_iterations[burst] += longint'(result[57:52]);
+    end
+  endfunction
+
   function automatic void take_result(logic [63:0] result);
     int request;
     int index;
@@ -579,11 +622,7 @@ module rybnikon_trk_tb;
     if (!expect_flags[index][1]) required_left--;
     if (late_form) matched_late++;
     else matched_exact++;
-    if (expect_flags[index][2]) begin
-      if (!late_form) dense_tracks++;
-      if (dense_first < 0) dense_first = cycle;
-      dense_last = cycle;
-    end
+    if (expect_flags[index][2]) take_dense(expect_burst[index], result, late_form);
     if (expect_flags[index][3]) begin
       if (converge_first < 0 || accepted_at < converge_first) converge_first = accepted_at;
       converge_last = cycle;
@@ -604,6 +643,37 @@ module rybnikon_trk_tb;
     return ready_prob == 255 || int'(ready_state[7:0]) < ready_prob;
   endfunction
 
+  // A burst must keep ceil(8 / P) read cycles an iteration, stretched by the band writes
+  // that can fall meanwhile.
+  function automatic void finish_dense();
+    int fewest = -1;
+    longint longest = 0;
+    longint span;
+    longint rate;
+    longint limit;
+    limit = (READ_CYCLES * (WINDOW_CYCLES + WINDOW_WRITES) * 100 + WINDOW_CYCLES / 2) / WINDOW_CYCLES;
+    for (int burst = 0; burst < MAX_BURSTS; burst++) begin
+      if (burst_answers[burst] == 0) continue;
+      if (fewest < 0 || burst_exact[burst] < fewest) fewest = burst_exact[burst];
+      if (burst_last[burst] - burst_first[burst] > longest) longest = burst_last[burst] - burst_first[burst];
+      if (burst_exact[burst] < burst_answers[burst] || burst_answers[burst] < BURST_LAST) begin
+        fail($sformatf("burst %0d: %0d results, %0d of them LATE, where the rate needs %0d exact ones",
+                       burst + 1, burst_answers[burst], burst_answers[burst] - burst_exact[burst],
+                       BURST_LAST));
+        continue;
+      end
+      span = burst_to[burst] - burst_from[burst];
+      rate = span * 100 / burst_iterations[burst];
+      $display("FIGURE dense_burst%0d_cycles_per_iteration_x100 %0d", burst + 1, rate);
+      if (span * WINDOW_CYCLES > burst_iterations[burst] * READ_CYCLES * (WINDOW_CYCLES + WINDOW_WRITES))
+        fail($sformatf("burst %0d: %0d cycles for %0d iterations, %0d.%02d an iteration, above %0d.%02d at P = %0d",
+                       burst + 1, span, burst_iterations[burst], rate / 100, rate % 100,
+                       limit / 100, limit % 100, P));
+    end
+    $display("FIGURE dense_tracks %0d", fewest < 0 ? 0 : fewest);
+    $display("FIGURE dense_cycles %0d", longest);
+  endfunction
+
   // End of run
   function automatic void finish_run();
     int missing = 0;
@@ -621,10 +691,7 @@ module rybnikon_trk_tb;
       fail($sformatf("%0d of %0d requests were not accepted", request_count - next_request + req_valid,
                      request_count));
 
-    if (dense_run) begin
-      $display("FIGURE dense_tracks %0d", dense_tracks);
-      $display("FIGURE dense_cycles %0d", dense_last - dense_first);
-    end
+    if (dense_run) finish_dense();
     if (converge_run)
       $display("FIGURE cycles_per_iteration_x100 %0d",
                (converge_last - converge_first) * 100 / (converge_iterations > 0 ? converge_iterations : 1));

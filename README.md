@@ -133,7 +133,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the sign-off's lock, design, bench, coverage and mutant checks on the frozen RTL, the flow
+It runs the sign-off's lock, design, bench, coverage and mutant checks on the frozen RTL, the
+testbench's dense bursts at P = 2 and P = 3 (`make throughput`, about 100 s), the flow
 at full size through detailed routing and the trunk ECO, the floorplan and route checks, the early
 sign-off, and equivalence of the synthesized and the routed netlist, and ends on a count of passed
 and failed steps. A rehearsal of commit 8764fdc in a fresh clone with an empty HOME, alone on the
