@@ -47,7 +47,9 @@ CUT_LEAD = 2
 # completes it, in the same core cycle as a replay beat sent three clocks after that pixel.
 LEVEL2_LAG = 3
 
-# Pixel clocks around a reset in which a row may or may not have been written.
+# Pixel clocks on either side of a pixel reset in which a row may or may not have been
+# written. The pixel side takes the reset through two flops, so a row that ends in the two
+# pixel clocks after the pin falls can still complete.
 CUT_MARGIN = 32
 # The table clear after a core reset, 1,040 core cycles, in pixel clocks with a margin.
 TABLE_CLEAR = 270
@@ -191,7 +193,7 @@ def cut_clocks(run):
 def row_state(first, last, cut):
     if last < cut - CUT_MARGIN:
         return COMPLETE
-    if last >= cut:
+    if last >= cut + CUT_MARGIN:
         return ABSENT
     return UNCERTAIN
 
@@ -1032,6 +1034,17 @@ def build_reset_pixel():
     run.reset((0, 501, 100), OP_PIXEL_RESET, 4)
     run.reset((1, 54, 500), OP_PIXEL_RESET, 4)
 
+    # Frame 2 at the bottom after a reset during a sensor line and a level-0 replay row, while
+    # words of both wait in the FIFOs. Every track reads level-2 row 119, which the pyramid
+    # closes only with the last pixel of the frame, and the lower ones need level-0 row 479.
+    mid_line = (1, 101, 200)
+    run.reset(mid_line, OP_PIXEL_RESET, 4)
+    rows = [451, 452, 453, 454, 455, 456, 457, 458, 471, 472, 473, 474, 475, 476, 477, 478]
+    bottom = track_group(rng, run, 80, [(x, row * 64 + rng.randint(0, 63)) for row, x in
+                                        zip(rows, spread(3000, 40800, len(rows)))])
+    start_tracks(run, (1, 120, 0), bottom, frame=1)
+    request_tracks(run, (1, 120, 0), bottom, frame=2)
+
     def check(expectations, traces):
         by_id = {fields(item)["id"]: fields(item) for item in expectations
                  if item["kind"] != "immediate"}
@@ -1039,9 +1052,28 @@ def build_reset_pixel():
                 "tracks in flight at a pixel reset must complete OK")
         require(run, all(by_id[i]["status"] == model.LATE for i, _, _ in cut_bottom + cut_top),
                 "tracks that need cut rows must be LATE")
+
+        reset_at = run.clock(*mid_line)
+        replay_row = run.clock(mid_line[0], mid_line[1], run.replay_start[0])
+        require(run, run.clock(*mid_line[:2]) + CUT_MARGIN <= reset_at
+                and reset_at + CUT_MARGIN <= run.clock(*mid_line[:2], model.WIDTH[0] - 1)
+                and replay_row + CUT_MARGIN <= reset_at
+                and reset_at + CUT_MARGIN <= replay_row + model.WIDTH[0] // 2,
+                "the reset in frame 1 must fall inside a sensor line and a level-0 replay row")
+        ended = [item for item in tracked(expectations) if 80 <= item["job"]["id"] < 96]
+        require(run, len(ended) == len(bottom) and all(item["job"]["tb"] == 2 for item in ended),
+                "the bottom tracks must run in frame 2")
+        require(run, all(model.row_range(item["job"]["c"], 2)[1] == 119 for item in ended),
+                "every bottom track must need level-2 row 119")
+        lowest = [item for item in ended if model.row_range(item["job"]["c"], 0)[1] == 479]
+        require(run, len(lowest) >= 8, "only %d bottom tracks need level-0 row 479" % len(lowest))
+        statuses = Counter(fields(item)["status"] for item in ended)
+        require(run, set(statuses) == {model.OK, model.BORDER} and statuses[model.OK] >= 6,
+                "bottom tracks must end OK or BORDER, at least 6 OK")
         converged(run, [item for item in expectations if item["kind"] == "tracked"])
-        return "%d OK in flight, %d LATE on cut rows" % (len(flying + top),
-                                                        len(cut_bottom + cut_top))
+        return "%d OK in flight, %d LATE on cut rows, bottom of frame 2 %d OK and %d BORDER" % (
+            len(flying + top), len(cut_bottom + cut_top), statuses[model.OK],
+            statuses[model.BORDER])
     return run, check
 
 
