@@ -21,6 +21,8 @@ MAGIC = 0x5259424E494B4F4E
 
 OP_REQUEST, OP_CORE_RESET, OP_PIXEL_RESET, OP_BOTH_RESETS, OP_END, OP_HOLD = 1, 2, 3, 4, 5, 6
 LATE_ALLOWED, OPTIONAL, DENSE, CONVERGENCE = 1, 2, 4, 8
+# Flag bits 7:4 number the burst of a dense expectation
+BURST_SHIFT = 4
 
 REPLAY_START = (8, 340, 510)
 REPLAY_LAST_LINE = 500
@@ -45,7 +47,9 @@ CUT_LEAD = 2
 # completes it, in the same core cycle as a replay beat sent three clocks after that pixel.
 LEVEL2_LAG = 3
 
-# Pixel clocks around a reset in which a row may or may not have been written.
+# Pixel clocks on either side of a pixel reset in which a row may or may not have been
+# written. The pixel side takes the reset through two flops, so a row that ends in the two
+# pixel clocks after the pin falls can still complete.
 CUT_MARGIN = 32
 # The table clear after a core reset, 1,040 core cycles, in pixel clocks with a margin.
 TABLE_CLEAR = 270
@@ -54,6 +58,8 @@ LOSS_WINDOW_LINES = 8
 
 # Row 24 (1536) is the first row divisible by 8 whose level-2 template lies in the image.
 TOP_ROW = 1536
+# Rows of the dense bursts
+DENSE_ROWS = (40, 72)
 
 COMPLETE, ABSENT, UNCERTAIN = "complete", "absent", "uncertain"
 INFINITY = float("inf")
@@ -187,7 +193,7 @@ def cut_clocks(run):
 def row_state(first, last, cut):
     if last < cut - CUT_MARGIN:
         return COMPLETE
-    if last >= cut:
+    if last >= cut + CUT_MARGIN:
         return ABSENT
     return UNCERTAIN
 
@@ -620,32 +626,46 @@ def edge_sensitive(run, job, trace):
 # Runs
 
 def build_dense():
-    # The scene moves down by 1.25 rows and the predictions miss that, so every track
-    # corrects downward at level 2, the case that would hold contexts waiting for rows if
-    # eligibility did not cover the whole vertical range.
+    # The plan's worst burst, twice: 64 tracks on one row divisible by 8, half at each edge,
+    # predicted from the scene motion, so that all 64 have one midpoint and start together.
+    # With the motion of 21 units, a track from x = 39,540 on meets the right border.
     run = Run("dense", scene_for("dense", 21, 80), line_clocks=858, frame_lines=525,
               short_lines=False, junk=False, early=False)
-    rng = random.Random("dense")
-    tracks = []
-    for track_id, x in enumerate(spread(1280, 39104, 64)):
-        u = (x, TOP_ROW)
-        v = (u[0] + run.scene["mx"] + rng.randint(-16, 16), TOP_ROW + rng.randint(-8, 8))
-        tracks.append((track_id, u, v))
-    run.full = needed_lines([(u, v) for _, u, v in tracks])
+    xs = spread(1200, 4000, 32) + spread(37000, 39520, 32)
+    bursts = []
+    for burst, row in enumerate(DENSE_ROWS):
+        tracks = []
+        for index, x in enumerate(xs):
+            u = (x, row * 64)
+            tracks.append((64 * burst + index, u, (x + run.scene["mx"], u[1] + run.scene["my"])))
+        bursts.append(tracks)
+    run.full = needed_lines([(u, v) for tracks in bursts for _, u, v in tracks])
     start = (0, 0, 0)
-    start_tracks(run, start, tracks)
-    run.request(start, model.configuration_word(threshold=0))
-    request_tracks(run, start, tracks, flags=LATE_ALLOWED | DENSE)
+    for tracks in bursts:
+        start_tracks(run, start, tracks)
+    run.request(start, model.configuration_word(limit=10, threshold=0, rejection=64,
+                                                texture=65536))
+    for burst, tracks in enumerate(bursts):
+        request_tracks(run, start, tracks, flags=LATE_ALLOWED | DENSE | (burst << BURST_SHIFT))
 
     def check(expectations, traces):
         items = tracked(expectations)
-        require(run, len(items) == 64, "expected 64 tracks, got %d" % len(items))
+        require(run, len(items) == 64 * len(bursts), "expected %d tracks, got %d"
+                % (64 * len(bursts), len(items)))
         require(run, all(fields(item)["status"] == model.OK and fields(item)["iterations"] == 60
                          for item in items), "every dense track must be OK at 60 iterations")
+        spans = []
+        for burst in range(len(bursts)):
+            jobs = [item["job"] for item in items if item["flags"] >> BURST_SHIFT == burst]
+            ready = {max(job["verdict"][1], job["accepted"]) for job in jobs}
+            require(run, len(jobs) == 64 and len({job["c"] for job in jobs}) == 1
+                    and len(ready) == 1, "the 64 tracks of burst %d must start together" % burst)
+            released = run.when(ready.pop())
+            spans.append("row %d from line %d" % (DENSE_ROWS[burst], released[1]))
         xs = [item["job"]["u"][0] for item in items]
         require(run, min(xs) < 1400 and max(xs) > 38900, "tracks must reach both image edges")
-        return "64 OK at 60 iterations, x from %.1f to %.1f pixels, worst error %d/64" % (
-            min(xs) / 64, max(xs) / 64, converged(run, items))
+        return "64 OK at 60 iterations in each burst (%s), worst error %d/64" % (
+            ", ".join(spans), converged(run, items))
     return run, check
 
 
@@ -1014,6 +1034,17 @@ def build_reset_pixel():
     run.reset((0, 501, 100), OP_PIXEL_RESET, 4)
     run.reset((1, 54, 500), OP_PIXEL_RESET, 4)
 
+    # Frame 2 at the bottom after a reset during a sensor line and a level-0 replay row, while
+    # words of both wait in the FIFOs. Every track reads level-2 row 119, which the pyramid
+    # closes only with the last pixel of the frame, and the lower ones need level-0 row 479.
+    mid_line = (1, 101, 200)
+    run.reset(mid_line, OP_PIXEL_RESET, 4)
+    rows = [451, 452, 453, 454, 455, 456, 457, 458, 471, 472, 473, 474, 475, 476, 477, 478]
+    bottom = track_group(rng, run, 80, [(x, row * 64 + rng.randint(0, 63)) for row, x in
+                                        zip(rows, spread(3000, 40800, len(rows)))])
+    start_tracks(run, (1, 120, 0), bottom, frame=1)
+    request_tracks(run, (1, 120, 0), bottom, frame=2)
+
     def check(expectations, traces):
         by_id = {fields(item)["id"]: fields(item) for item in expectations
                  if item["kind"] != "immediate"}
@@ -1021,9 +1052,28 @@ def build_reset_pixel():
                 "tracks in flight at a pixel reset must complete OK")
         require(run, all(by_id[i]["status"] == model.LATE for i, _, _ in cut_bottom + cut_top),
                 "tracks that need cut rows must be LATE")
+
+        reset_at = run.clock(*mid_line)
+        replay_row = run.clock(mid_line[0], mid_line[1], run.replay_start[0])
+        require(run, run.clock(*mid_line[:2]) + CUT_MARGIN <= reset_at
+                and reset_at + CUT_MARGIN <= run.clock(*mid_line[:2], model.WIDTH[0] - 1)
+                and replay_row + CUT_MARGIN <= reset_at
+                and reset_at + CUT_MARGIN <= replay_row + model.WIDTH[0] // 2,
+                "the reset in frame 1 must fall inside a sensor line and a level-0 replay row")
+        ended = [item for item in tracked(expectations) if 80 <= item["job"]["id"] < 96]
+        require(run, len(ended) == len(bottom) and all(item["job"]["tb"] == 2 for item in ended),
+                "the bottom tracks must run in frame 2")
+        require(run, all(model.row_range(item["job"]["c"], 2)[1] == 119 for item in ended),
+                "every bottom track must need level-2 row 119")
+        lowest = [item for item in ended if model.row_range(item["job"]["c"], 0)[1] == 479]
+        require(run, len(lowest) >= 8, "only %d bottom tracks need level-0 row 479" % len(lowest))
+        statuses = Counter(fields(item)["status"] for item in ended)
+        require(run, set(statuses) == {model.OK, model.BORDER} and statuses[model.OK] >= 6,
+                "bottom tracks must end OK or BORDER, at least 6 OK")
         converged(run, [item for item in expectations if item["kind"] == "tracked"])
-        return "%d OK in flight, %d LATE on cut rows" % (len(flying + top),
-                                                        len(cut_bottom + cut_top))
+        return "%d OK in flight, %d LATE on cut rows, bottom of frame 2 %d OK and %d BORDER" % (
+            len(flying + top), len(cut_bottom + cut_top), statuses[model.OK],
+            statuses[model.BORDER])
     return run, check
 
 
