@@ -26,8 +26,11 @@ module rybnikon_trk_tb #(
 
   // Dense bursts
   localparam int MAX_BURSTS = 16;
-  localparam int BURST_FIRST = 7;
-  localparam int BURST_LAST = 57;
+  // The 64 tracks of a burst end in groups, one track from each context (six, seven at P = 3),
+  // so the rate is taken over whole groups, from the end of the first to the end of the last.
+  localparam int BURST_GROUP = (P == 3) ? 7 : 6;
+  localparam int BURST_FIRST = BURST_GROUP;
+  localparam int BURST_LAST = BURST_GROUP * (64 / BURST_GROUP);
   localparam longint READ_CYCLES = (8 + P - 1) / P;
   // Every band write may stall the fetch for one cycle, and at most 1,680 of them fall in
   // the 20,592 cycles of six standard lines.
@@ -573,7 +576,7 @@ module rybnikon_trk_tb #(
     return -1;
   endfunction
 
-  // Steady rate of a burst, from its 7th to its 57th result
+  // Steady rate of a burst over its whole groups of results
   function automatic void take_dense(int burst, logic [63:0] result, bit late_form);
     int answer;
     answer = ++burst_answers[burst];
