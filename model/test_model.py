@@ -113,6 +113,156 @@ def delta_errors(params_list, corrupt=0):
     return float(worst)
 
 
+def statuses_of(answers):
+    return [model.decode_result(answer)["status"] for answer in answers]
+
+
+def track_table(scene, pyramids):
+    """Rules of the track table, each against a block started from reset."""
+    word = model.request_word
+    motion = (scene["mx"], scene["my"])
+    # Outside the flat box of the scene
+    start = (12000, 9000)
+
+    def pyramid(frame):
+        if frame not in pyramids:
+            pyramids[frame] = model.pyramid(trk_image.scene_image(scene, frame))
+        return pyramids[frame]
+
+    def moved(position):
+        return (position[0] + motion[0], position[1] + motion[1])
+
+    def carry(block, track_id, position, frame):
+        """Request the track for frame from position and run it there."""
+        prediction = moved(position)
+        answers = block.request(word(model.TRACK, prediction[0], prediction[1], track_id, frame))
+        if answers or track_id not in block.waiting:
+            return None, statuses_of(answers)
+        job = block.waiting[track_id]
+        result = model.decode_result(block.run(track_id, pyramid(frame - 1), pyramid(frame)))
+        return job, result
+
+    def opened(track_id=178):
+        """New track for frame 15 before any frame, frame 0 started, frame 0 tracked."""
+        block = model.Block()
+        block.request(word(model.NEW, start[0], start[1], track_id, 15))
+        block.start_frame()
+        _, result = carry(block, track_id, start, 0)
+        return block, result
+
+    # Frame placement
+    block = model.Block()
+    placed = [block.absolute(frame) for frame in (15, 0, 6, 7)]
+    for _ in range(18):
+        block.start_frame()
+    placed += [block.absolute(frame) for frame in (1, 8, 9, 2)]
+    check("4-bit frames placed 7 ahead to 8 behind the newest, in full counts",
+          placed == [-1, 0, 6, -9, 17, 24, 9, 18], str(placed))
+
+    # Two entries, one for each parity
+    block = model.Block()
+    block.request(word(model.NEW, 6400, 3200, 5, 0))
+    block.request(word(model.NEW, 6410, 3210, 5, 1))
+    kept = block.request(word(model.TRACK, 6420, 3220, 5, 1))
+    block = model.Block()
+    block.request(word(model.NEW, 6400, 3200, 5, 0))
+    block.request(word(model.NEW, 6410, 3210, 5, 2))
+    replaced = statuses_of(block.request(word(model.TRACK, 6420, 3220, 5, 1)))
+    check("frame 1 keeps frame 0, frame 2 replaces it",
+          kept == [] and replaced == [model.NO_HISTORY],
+          "%s, then %s" % (statuses_of(kept) or "waits", replaced))
+
+    # Answers at acceptance lose their own frame
+    block = model.Block()
+    block.request(word(model.NEW, 6400, 3200, 5, 0))
+    block.start_frame()
+    block.start_frame()
+    statuses = statuses_of(block.request(word(model.TRACK, 6400, 3200, 5, 0)))
+    statuses += statuses_of(block.request(word(model.TRACK, 6420, 3190, 5, 1)))
+    check("LATE loses the entry of its own frame", statuses == [model.LATE, model.NO_HISTORY],
+          str(statuses))
+
+    block = model.Block()
+    block.request(word(model.NEW, 6400, 3200, 5, 1))
+    statuses = statuses_of(block.request(word(model.TRACK, 6400, 3200, 5, 1)))
+    statuses += statuses_of(block.request(word(model.TRACK, 6420, 3190, 5, 2)))
+    check("NO_HISTORY loses the entry of its own frame",
+          statuses == [model.NO_HISTORY, model.NO_HISTORY], str(statuses))
+
+    block = model.Block()
+    block.request(word(model.NEW, 6400, 3200, 5, 15))
+    block.request(word(model.NEW, 6400, 3200, 5, 0))
+    block.start_frame()
+    statuses = statuses_of(block.request(word(model.TRACK, 6400, 3200 + 400, 5, 0)))
+    statuses += statuses_of(block.request(word(model.TRACK, 6420, 3190, 5, 1)))
+    check("OUT_OF_BAND loses the entry of its own frame",
+          statuses == [model.OUT_OF_BAND, model.NO_HISTORY], str(statuses))
+
+    block = model.Block()
+    block.request(word(model.NEW, 6400, 3200, 5, 15))
+    block.request(word(model.NEW, 6400, 3200, 5, 0))
+    block.start_frame()
+    statuses = statuses_of(block.request(word(model.TRACK, 6400, 3200 + 400, 5, 1)))
+    waits = block.request(word(model.TRACK, 6420, 3190, 5, 0))
+    check("OUT_OF_BAND for frame 1 keeps the entry of frame -1",
+          statuses == [model.OUT_OF_BAND] and waits == [] and 5 in block.waiting,
+          "%s, then %s" % (statuses, statuses_of(waits) or "waits"))
+
+    block = model.Block()
+    block.request(word(model.NEW, 6400, 3200, 5, 0))
+    block.request(word(model.NEW, 6400, 3200, 6, 0))
+    block.request(word(model.TRACK, 6420, 3190, 6, 1))
+    before = dict(block.table)
+    statuses = statuses_of(block.request(word(model.RESERVED, 1, 2, 5, 0)))
+    statuses += statuses_of(block.request(word(model.RESERVED, 1, 2, 5, 1)))
+    statuses += statuses_of(block.request(word(model.TRACK, 1, 2, 6, 1)))
+    statuses += statuses_of(block.request(word(model.TRACK, 1, 2, 6, 0)))
+    statuses += statuses_of(block.request(word(model.NEW, 1, 2, 6, 1)))
+    check("INVALID and DUPLICATE leave the table as it was", block.table == before
+          and statuses == [model.INVALID] * 2 + [model.DUPLICATE] * 3, str(statuses))
+
+    # A passed frame with the number of the frame before is no history
+    block = model.Block()
+    ids = range(120, 128)
+    for track_id in ids:
+        block.request(word(model.NEW, 3000 + 4000 * (track_id - 120), 1600, track_id, 0))
+    for _ in range(18):
+        block.start_frame()
+    statuses = [status for track_id in ids for status in statuses_of(
+        block.request(word(model.TRACK, 3010 + 4000 * (track_id - 120), 1590, track_id, 1)))]
+    check("new tracks for frame 0, frame 1 requested in frame 17: NO_HISTORY",
+          statuses == [model.NO_HISTORY] * 8, str(statuses))
+
+    # A stray request for a passed frame of the same parity
+    block, first = opened()
+    late = statuses_of(block.request(word(model.TRACK, start[0], start[1], 178, 14)))
+    job, second = carry(block, 178, (first["x"], first["y"]), 1)
+    check("frame 0 OK, frame 14 LATE, frame 1 tracked from the frame-0 position",
+          first["status"] == model.OK and late == [model.LATE] and job is not None
+          and job["u"] == (first["x"], first["y"]) and second["status"] == model.OK,
+          "frame 1: %s" % (second if job is None else model.STATUS_NAMES[second["status"]]))
+
+    # A stray request for a frame with no history
+    block, first = opened()
+    stray = statuses_of(block.request(word(model.TRACK, start[0], start[1], 178, 2)))
+    job, second = carry(block, 178, (first["x"], first["y"]), 1)
+    check("frame 0 OK, frame 2 NO_HISTORY, frame 1 tracked from the frame-0 position",
+          stray == [model.NO_HISTORY] and job is not None
+          and job["u"] == (first["x"], first["y"]) and second["status"] == model.OK,
+          "frame 1: %s" % (second if job is None else model.STATUS_NAMES[second["status"]]))
+
+    # The same in the other parity, inside a stream of requests
+    block, first = opened(40)
+    block.start_frame()
+    _, second = carry(block, 40, (first["x"], first["y"]), 1)
+    stray = statuses_of(block.request(word(model.TRACK, start[0], start[1], 40, 3)))
+    job, third = carry(block, 40, (second["x"], second["y"]), 2)
+    check("frame 1 OK, frame 3 NO_HISTORY, frame 2 tracked from the frame-1 position",
+          second["status"] == model.OK and stray == [model.NO_HISTORY] and job is not None
+          and job["u"] == (second["x"], second["y"]) and third["status"] == model.OK,
+          "frame 2: %s" % (third if job is None else model.STATUS_NAMES[third["status"]]))
+
+
 def main():
     rng = random.Random(7)
 
@@ -233,6 +383,8 @@ def main():
     late = block.start_frame()
     check("track still waiting when the next frame starts is LATE",
           [model.decode_result(a)["status"] for a in late] == [model.LATE])
+
+    track_table(scene, {-1: previous, 0: current})
 
     failed = results.count(False)
     print("%d passed, %d failed" % (results.count(True), failed))

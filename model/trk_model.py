@@ -343,7 +343,9 @@ class Block:
     """Requests in acceptance order, with the track table, configuration and frame count.
 
     Nothing here depends on time. The caller says when a sensor frame starts, when the block
-    is reset, and when a waiting track runs or is answered from the band state.
+    is reset, and when a waiting track runs or is answered from the band state. Frames are
+    counted in full here (-1 before the first one), and a request's 4-bit frame is placed
+    within 7 frames ahead of or 8 frames behind the newest started frame.
     """
 
     def __init__(self):
@@ -353,19 +355,28 @@ class Block:
         """Core reset: waiting and running tracks are lost with no result."""
         self.table = {}
         self.config = dict(DEFAULT_CONFIG)
-        self.newest = 15
+        self.newest = -1
         self.waiting = {}
 
     def start_frame(self):
         """The next sensor frame starts. Returns the LATE results of tracks left waiting."""
         results = [self.answer(track_id, LATE) for track_id, job in list(self.waiting.items())
-                   if job["frame"] == self.newest]
-        self.newest = (self.newest + 1) & 15
+                   if job["absolute"] == self.newest]
+        self.newest += 1
         return results
 
-    def has_history(self, track_id, frame):
-        entry = self.table.get(2 * track_id + ((frame - 1) & 1))
-        return entry is not None and entry[0] == (frame - 1) & 15 and entry[1] == TRACKED
+    def absolute(self, frame):
+        distance = (frame - self.newest) & 15
+        return self.newest + distance - (16 if distance >= 8 else 0)
+
+    def entry(self, track_id, absolute):
+        """The table entry of exactly this frame, or None."""
+        entry = self.table.get(2 * track_id + (absolute & 1))
+        return entry if entry is not None and entry[0] == absolute else None
+
+    def has_history(self, track_id, absolute):
+        entry = self.entry(track_id, absolute - 1)
+        return entry is not None and entry[1] == TRACKED
 
     def request(self, word):
         """Accept one request word. Returns the results decided at acceptance."""
@@ -379,26 +390,32 @@ class Block:
             return [result_word(position[0], position[1], track_id, frame, INVALID, 0)]
         if track_id in self.waiting:
             return [result_word(position[0], position[1], track_id, frame, DUPLICATE, 0)]
+        absolute = self.absolute(frame)
         if kind == NEW:
-            self._write(track_id, frame, TRACKED, position)
+            self._write(track_id, absolute, TRACKED, position)
             return [result_word(position[0], position[1], track_id, frame, NEW_TRACK, 0)]
 
-        if (frame - self.newest) & 15 >= 8:
+        if absolute < self.newest:
             status = LATE
-        elif not self.has_history(track_id, frame):
+        elif not self.has_history(track_id, absolute):
             status = NO_HISTORY
         else:
-            entry = self.table[2 * track_id + ((frame - 1) & 1)]
+            entry = self.entry(track_id, absolute - 1)
             previous = (entry[2], entry[3])
             if abs(position[1] - previous[1]) > MAX_ROW_STEP:
                 status = OUT_OF_BAND
             else:
-                self.waiting[track_id] = {"id": track_id, "frame": frame, "u": previous,
-                                          "v": position, "c": (previous[1] + position[1]) >> 1,
+                self.waiting[track_id] = {"id": track_id, "frame": frame, "absolute": absolute,
+                                          "u": previous, "v": position,
+                                          "c": (previous[1] + position[1]) >> 1,
                                           "config": dict(self.config)}
-                self._write(track_id, frame, WAITING, position)
+                self._write(track_id, absolute, WAITING, position)
                 return []
-        self._write(track_id, frame, LOST, position)
+
+        # An answer at acceptance loses the entry of its own frame only, so an entry of
+        # another frame with the same parity stays history for the frame after it.
+        if self.entry(track_id, absolute) is not None:
+            self._write(track_id, absolute, LOST, position)
         return [result_word(position[0], position[1], track_id, frame, status, 0)]
 
     def waiting_for(self, frame):
@@ -410,14 +427,14 @@ class Block:
         status, position, iterations = track(job["u"], job["v"], job["config"], prev_pyramid,
                                              cur_pyramid, trace)
         state = TRACKED if status == OK else LOST
-        self._write(track_id, job["frame"], state, position)
+        self._write(track_id, job["absolute"], state, position)
         return result_word(position[0], position[1], track_id, job["frame"], status, iterations)
 
     def answer(self, track_id, status):
         """Answer a waiting track from the band state (LATE or MISSING_ROW), without tracking."""
         job = self.waiting.pop(track_id)
-        self._write(track_id, job["frame"], LOST, job["v"])
+        self._write(track_id, job["absolute"], LOST, job["v"])
         return result_word(job["v"][0], job["v"][1], track_id, job["frame"], status, 0)
 
-    def _write(self, track_id, frame, state, position):
-        self.table[2 * track_id + (frame & 1)] = (frame & 15, state, position[0], position[1])
+    def _write(self, track_id, absolute, state, position):
+        self.table[2 * track_id + (absolute & 1)] = (absolute, state, position[0], position[1])
