@@ -956,7 +956,7 @@ def build_backpressure():
 
 
 def build_reset_core():
-    run = Run("reset_core", scene_for("reset_core", 26, -7), frames=2)
+    run = Run("reset_core", scene_for("reset_core", 26, -7), frames=19)
     rng = random.Random("reset_core")
     rows = [24] * 16 + [32] * 8
     before = track_group(rng, run, 0, [(x, row * 64 + rng.randint(0, 63)) for row, x in
@@ -974,9 +974,19 @@ def build_reset_core():
     start_tracks(run, (0, 56, 0), after[1:])
     request_tracks(run, (0, 56, 0), after)
 
+    # New tracks for frame 0 before the first frame after the reset. Frame 17, the 18th after
+    # it, carries the number 1 again, and frame 16 is no history for it.
+    aliased = []
+    for index, x in enumerate(spread(3000, 35000, 8)):
+        u = (x, TOP_ROW + 20 * index)
+        aliased.append((120 + index, u, (u[0] + index - 4, u[1] + 4 - index)))
+    start_tracks(run, (0, 56, 0), aliased, frame=0)
+    request_tracks(run, (18, 4, 0), aliased, frame=1)
+    start_tracks(run, (18, 5, 0), aliased, frame=1)
+
     def check(expectations, traces):
         lost = [item for item in expectations if item["flags"] & OPTIONAL]
-        late = [item for item in tracked(expectations) if item["job"]["id"] >= 100]
+        late = [item for item in tracked(expectations) if 100 <= item["job"]["id"] < 120]
         require(run, len(late) == 16 and all(fields(item)["status"] == model.OK
                                              for item in late),
                 "the 16 tracks after the reset must be OK")
@@ -985,8 +995,17 @@ def build_reset_core():
         history = [item for item in expectations
                    if fields(item)["id"] == 0 and fields(item)["status"] == model.NO_HISTORY]
         require(run, history, "the table must be empty after the reset")
-        return "%d results optional around the reset, 16 OK after it, worst error %d/64" % (
-            len(lost), converged(run, late))
+        answers = Counter((fields(item)["id"], fields(item)["frame"], fields(item)["status"])
+                          for item in expectations if item["clock"] < run.clock(1, 0)
+                          or item["clock"] >= run.clock(18, 0))
+        for track_id, _, _ in aliased:
+            require(run, answers[track_id, 0, model.NEW_TRACK] == 1
+                    and answers[track_id, 1, model.NO_HISTORY] == 1
+                    and answers[track_id, 1, model.NEW_TRACK] == 1,
+                    "track %d must start for frame 0 before frame 0 and get NO_HISTORY and "
+                    "NEW_TRACK for frame 1 in frame 17" % track_id)
+        return ("%d results optional around the reset, 16 OK after it, worst error %d/64, %d "
+                "NO_HISTORY in frame 17" % (len(lost), converged(run, late), len(aliased)))
     return run, check
 
 
@@ -1060,43 +1079,85 @@ def build_reset_sweep():
 
 
 def build_frames():
-    run = Run("frames", scene_for("frames", 33, -9), frames=2)
+    run = Run("frames", scene_for("frames", 33, -9), frames=3)
     rng = random.Random("frames")
     carried = track_group(rng, run, 0, [(x, TOP_ROW + rng.randint(0, 63))
                                         for x in spread(2500, 36500, 8)])
     fresh = track_group(rng, run, 20, [(x, TOP_ROW + 128 + rng.randint(0, 63))
                                        for x in spread(4000, 35000, 4)])
-    run.full = needed_lines([(u, v) for _, u, v in carried + fresh])
+    # Tracks 178 and 179 get a stray request for frame 14 or 2 between frames 0 and 1, and
+    # tracks 2 and 5 one for frame 3 or 15 between frames 1 and 2. Each stray shares the
+    # parity of the frame last tracked, and the track must go on from that frame.
+    stray_rng = random.Random("frames strays")
+    strays = track_group(stray_rng, run, 178, [(x, TOP_ROW + 32) for x in (11000, 29000)])
+    run.full = needed_lines([(u, v) for _, u, v in carried + fresh + strays])
 
-    # Frame 0 results seed the predictions for frame 1.
-    previous = scene_pyramid(run.scene, -1)
-    current = scene_pyramid(run.scene, 0)
+    # Frame 0 results seed the predictions for frame 1, and frame 1 results those for frame 2.
+    config = model.normalized_config({"limit": 3, "threshold": 0, "rejection": 128,
+                                      "texture": 30000})
+    pyramids = [scene_pyramid(run.scene, k) for k in (-1, 0, 1)]
     second = []
-    for track_id, u, v in carried:
-        status, w, _ = model.track(u, v, {}, previous, current)
+    third = []
+    for track_id, u, v in carried + strays:
+        status, w, _ = model.track(u, v, {}, pyramids[0], pyramids[1])
         require(run, status == model.OK, "frame 0 track %d is not OK" % track_id)
         second.append((track_id, w, predicted(rng, run, w, 6)))
+    for track_id, u, v in second:
+        if track_id in (2, 5):
+            status, w, _ = model.track(u, v, config, pyramids[1], pyramids[2])
+            require(run, status == model.OK, "frame 1 track %d is not OK" % track_id)
+            third.append((track_id, w, predicted(stray_rng, run, w, 6)))
     second += fresh
 
-    start_tracks(run, (0, 0, 0), carried)
-    request_tracks(run, (0, 0, 0), carried)
+    word = model.request_word
+    start_tracks(run, (0, 0, 0), carried + strays)
+    request_tracks(run, (0, 0, 0), carried + strays)
     start_tracks(run, (0, 0, 0), fresh, frame=0)
     run.request((0, 60, 0), model.configuration_word(limit=3, threshold=0, rejection=128,
                                                      texture=30000))
+    run.request((0, 61, 0), word(model.TRACK, 11000, 2000, 178, 14))
+    run.request((0, 61, 0), word(model.TRACK, 29000, 2000, 179, 2))
     request_tracks(run, (0, 61, 0), second, frame=1)
-    run.request((1, 60, 0), model.request_word(model.TRACK, 9000, 1100, 30, 0))
+    run.request((1, 60, 0), word(model.TRACK, 9000, 1100, 30, 0))
+    # The same configuration again, so that the strays wait until frame 1 has ended.
+    run.request((1, 60, 0), model.configuration_word(limit=3, threshold=0, rejection=128,
+                                                     texture=30000))
+    run.request((1, 61, 0), word(model.TRACK, 9000, 1500, 2, 3))
+    run.request((1, 61, 0), word(model.TRACK, 20000, 1500, 5, 15))
+    request_tracks(run, (1, 61, 0), third, frame=2)
 
     def check(expectations, traces):
         items = tracked(expectations)
-        first = [item for item in items if item["job"]["frame"] == 0]
-        later = [item for item in items if item["job"]["frame"] == 1]
-        require(run, len(first) == 8 and len(later) == 12, "8 tracks in frame 0, 12 in frame 1")
+        by_frame = {frame: [item for item in items if item["job"]["frame"] == frame]
+                    for frame in range(3)}
+        answers = [(fields(item)["id"], fields(item)["frame"], fields(item)["status"])
+                   for item in sorted(expectations, key=lambda item: item["clock"])
+                   if fields(item)["id"] in (2, 5, 178, 179)
+                   and fields(item)["status"] != model.NEW_TRACK]
+        for track_id, stray, status, frame in ((178, 14, model.LATE, 1),
+                                               (179, 2, model.NO_HISTORY, 1),
+                                               (2, 3, model.NO_HISTORY, 2),
+                                               (5, 15, model.LATE, 2)):
+            require(run, [answer for answer in answers if answer[0] == track_id][-3:] ==
+                    [(track_id, frame - 1, model.OK), (track_id, stray, status),
+                     (track_id, frame, model.OK)],
+                    "track %d must be OK in frame %d, %s for frame %d, then OK in frame %d"
+                    % (track_id, frame - 1, model.STATUS_NAMES[status], stray, frame))
+            ended = [item for item in by_frame[frame - 1] if item["job"]["id"] == track_id]
+            resumed = [item for item in by_frame[frame] if item["job"]["id"] == track_id]
+            require(run, resumed[0]["job"]["u"] == (fields(ended[0])["x"], fields(ended[0])["y"]),
+                    "track %d must start frame %d from its frame %d position"
+                    % (track_id, frame, frame - 1))
+        require(run, [len(by_frame[frame]) for frame in range(3)] == [10, 14, 2],
+                "10 tracks in frame 0, 14 in frame 1 and 2 in frame 2")
         require(run, all(fields(item)["status"] == model.OK for item in items), "all OK")
-        require(run, all(fields(item)["iterations"] == 18 for item in later),
-                "frame 1 must run with limit 3 and threshold 0")
+        require(run, all(fields(item)["iterations"] == 18
+                         for item in by_frame[1] + by_frame[2]),
+                "frames 1 and 2 must run with limit 3 and threshold 0")
         require(run, any(fields(item)["status"] == model.LATE and fields(item)["id"] == 30
                          for item in expectations), "the past-frame request must be LATE")
-        return "8 OK in frame 0, 12 OK in frame 1 at limit 3, past frame LATE"
+        return ("10 OK in frame 0, 14 OK in frame 1 at limit 3, 2 OK in frame 2, past frame "
+                "LATE, strays LATE and NO_HISTORY without loss of the track")
     return run, check
 
 
