@@ -1,8 +1,10 @@
 // Track sequencer. We run one operation at a time on the track table port and the
 // result queue: the sweep after reset, a request, a scan step on the next waiting
 // track (both table words of its ID, then the band writer's verdict), or the end of
-// a track. Slots pass their jobs to the engine on their own, and the engine's
-// answers go through a short pipeline with the rejection test.
+// a track. After every frame start a scrub pass empties the tracked entries whose
+// frame number has died, using the port's idle cycles. Slots pass their jobs to the
+// engine on their own, and the engine's answers go through a short pipeline with the
+// rejection test.
 module trk_sequencer #(
     parameter int CONTEXTS = 6
 ) (
@@ -112,6 +114,7 @@ module trk_sequencer #(
         S_PARSE_B,
         S_PARSE_C,
         S_PARSE_D,
+        S_PARSE_E,
         S_SCAN_A,
         S_SCAN_B,
         S_SCAN_C,
@@ -243,6 +246,8 @@ module trk_sequencer #(
     logic        parse_invalid;
     logic        parse_duplicate;
     logic        parse_late;
+    logic        parse_dead;
+    logic        parse_holds_frame;
     logic [63:0] table_word;
     entry_t      scan_first;
     logic [8:0]  scan_id;
@@ -271,6 +276,8 @@ module trk_sequencer #(
     assign pending_limit = req_word[3:0];
 
     // Table read data goes straight into a register
+    entry_t table_entry;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             table_word <= '0;
@@ -278,6 +285,8 @@ module trk_sequencer #(
             table_word <= tt_dout;
         end
     end
+
+    assign table_entry = entry_t'(table_word);
 
     // Duplicate check against the running slots
     logic req_running;
@@ -291,9 +300,16 @@ module trk_sequencer #(
         end
     end
 
-    // Frame distances, past when 8 to 15
+    // Frame distances, past when 8 to 15. A frame number is dead when its
+    // distance is 8 to 14, since the previous frame's entry is still history.
     logic [3:0] req_distance;
     assign req_distance = req_frame - newest_frame;
+
+    function automatic logic frame_dead(input logic [3:0] frame, input logic [3:0] newest);
+        logic [3:0] distance;
+        distance = frame - newest;
+        return distance[3] && (distance != 4'd15);
+    endfunction
 
     // Request decision on the frame f-1 entry
     entry_t       history;
@@ -360,6 +376,7 @@ module trk_sequencer #(
     logic [3:0]  finish_status;
     logic        finish_late;
     logic        finish_tracked;
+    logic        finish_keep;
     logic [15:0] finish_clip_x;
     logic [15:0] finish_clip_y;
 
@@ -379,6 +396,7 @@ module trk_sequencer #(
         finish_late    = (r_verdict == VD_LATE);
         finish_status  = finish_late ? ST_LATE : finish_status_q;
         finish_tracked = !finish_late && (finish_status_q == ST_OK || finish_status_q == ST_FB_REJECT);
+        finish_keep    = !finish_late && (finish_status_q == ST_OK) && !frame_dead(finish_frame, newest_frame);
     end
 
     // Executor decisions
@@ -390,6 +408,9 @@ module trk_sequencer #(
     logic    take_scan;
     logic    start_valid;
     logic    finish_free;
+    logic    parse_write;
+    logic    scrub_urgent;
+    logic    scrub_turn;
     entry_t  write_entry;
 
     // In idle a request is taken when req_ready is high, which it is from the
@@ -403,8 +424,110 @@ module trk_sequencer #(
     assign can_request  = req_valid && !cfg_pending && queue_space;
     assign can_finish   = any_end && queue_space;
     assign can_apply    = cfg_pending && !any_waiting && all_free;
-    assign can_scan     = candidate_valid && queue_space && (any_free || !scan_blocked);
+    assign can_scan     = candidate_valid && queue_space && (any_free || !scan_blocked) &&
+                          !scrub_urgent && !(scrub_turn && scrub_wants);
     assign take_scan    = can_scan && (prefer_scan || !can_request);
+
+    // Table scrub. Every frame start begins a pass over the 1,024 words, or, while a
+    // pass runs, queues one more and makes the running one urgent, which holds new
+    // requests and scans until it ends. One word is in flight at a time: its read
+    // goes out in a free idle cycle, the word is judged three cycles later from
+    // table_word, and a dead tracked entry is written empty in a later free cycle.
+    // The scrub only starts a read in idle, where no parse or scan still waits for
+    // table_word, and its word is judged before any later read can land there.
+    // The scan of tracks waiting for a later frame takes every idle cycle, so after
+    // each scan the scrub gets the next free cycle before another scan.
+    localparam logic [2:0] SC_READ   = 3'd0;
+    localparam logic [2:0] SC_FLIGHT = 3'd1;
+    localparam logic [2:0] SC_LAND   = 3'd2;
+    localparam logic [2:0] SC_CHECK  = 3'd3;
+    localparam logic [2:0] SC_WRITE  = 3'd4;
+
+    logic [3:0] scrub_newest;
+    logic       scrub_active;
+    logic       scrub_queued;
+    logic [9:0] scrub_address;
+    logic [2:0] scrub_step;
+    logic       scrub_hazard;
+    logic       scrub_wants;
+    logic       frame_start;
+    logic       exec_free;
+    logic       scrub_read;
+    logic       scrub_write;
+    logic       scrub_word_done;
+    logic       scrub_dead;
+
+    assign frame_start = (newest_frame != scrub_newest);
+
+    // Idle cycles with nothing else to do. A scrub write also waits for a cycle
+    // without another write at the port, so that the hazard flag has seen them all.
+    assign exec_free   = (state == S_IDLE) && !take_request && !can_finish && !can_apply && !take_scan;
+    assign scrub_wants = (scrub_active && (scrub_step == SC_READ)) ||
+                         ((scrub_step == SC_WRITE) && !scrub_hazard && !tt_wen);
+    assign scrub_read  = exec_free && scrub_active && (scrub_step == SC_READ);
+    assign scrub_write = exec_free && !tt_wen && !scrub_hazard && (scrub_step == SC_WRITE);
+
+    assign scrub_dead      = (table_entry.state == TT_TRACKED) && frame_dead(table_entry.frame, newest_frame);
+    assign scrub_word_done = ((scrub_step == SC_CHECK) && !scrub_dead) ||
+                             ((scrub_step == SC_WRITE) && (scrub_hazard || scrub_write));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scrub_newest  <= 4'd15;
+            scrub_active  <= 1'b0;
+            scrub_queued  <= 1'b0;
+            scrub_urgent  <= 1'b0;
+            scrub_address <= '0;
+            scrub_step    <= SC_READ;
+            scrub_hazard  <= 1'b0;
+            scrub_turn    <= 1'b0;
+        end else begin
+            scrub_newest <= newest_frame;
+
+            if (scrub_read || scrub_write) begin
+                scrub_turn <= 1'b0;
+            end else if (state == S_IDLE && !take_request && !can_finish && !can_apply && take_scan) begin
+                scrub_turn <= 1'b1;
+            end
+
+            // Word steps
+            case (scrub_step)
+                SC_READ:   if (scrub_read) scrub_step <= SC_FLIGHT;
+                SC_FLIGHT: scrub_step <= SC_LAND;
+                SC_LAND:   scrub_step <= SC_CHECK;
+                SC_CHECK:  scrub_step <= scrub_dead ? SC_WRITE : SC_READ;
+                SC_WRITE:  if (scrub_word_done) scrub_step <= SC_READ;
+                default:   scrub_step <= SC_READ;
+            endcase
+
+            // Any other write to the word between its read and the scrub's write
+            // holds a fresh entry, so the scrub's write is dropped
+            if (scrub_read) begin
+                scrub_hazard <= 1'b0;
+            end else if (scrub_step != SC_READ && tt_men && tt_wen && tt_addr == scrub_address) begin
+                scrub_hazard <= 1'b1;
+            end
+
+            // Passes
+            if (scrub_word_done) begin
+                scrub_address <= scrub_address + 10'd1;
+            end
+            if (scrub_word_done && scrub_address == 10'd1023) begin
+                scrub_urgent <= 1'b0;
+                scrub_queued <= 1'b0;
+                scrub_active <= scrub_queued || frame_start;
+            end else if (frame_start) begin
+                if (scrub_active) begin
+                    scrub_queued <= 1'b1;
+                    scrub_urgent <= 1'b1;
+                end else begin
+                    scrub_active  <= 1'b1;
+                    scrub_address <= '0;
+                    scrub_step    <= SC_READ;
+                end
+            end
+        end
+    end
 
     always_comb begin
         wait_set      = 1'b0;
@@ -416,6 +539,7 @@ module trk_sequencer #(
         push_entry    = '0;
         start_valid   = 1'b0;
         finish_free   = 1'b0;
+        parse_write   = 1'b0;
         write_entry   = '0;
         case (state)
             S_IDLE: begin
@@ -424,7 +548,7 @@ module trk_sequencer #(
                     pointer_value = candidate_id + 9'd1;
                 end
             end
-            S_PARSE_D: begin
+            S_PARSE_E: begin
                 push              = !parse_waits;
                 push_entry.x      = req_x;
                 push_entry.y      = req_y;
@@ -432,13 +556,15 @@ module trk_sequencer #(
                 push_entry.frame  = req_frame;
                 push_entry.status = parse_status;
                 wait_set          = parse_waits;
+                parse_write       = !parse_invalid && !parse_duplicate &&
+                                    (req_kind == 2'd1 || parse_waits || parse_holds_frame);
                 write_entry.x     = req_x;
                 write_entry.y     = req_y;
                 write_entry.frame = req_frame;
                 if (parse_waits) begin
                     write_entry.state = TT_WAITING;
                     write_entry.c     = req_c;
-                end else if (parse_status == ST_NEW_TRACK) begin
+                end else if (parse_status == ST_NEW_TRACK && !parse_dead) begin
                     write_entry.state = TT_TRACKED;
                 end else begin
                     write_entry.state = TT_LOST;
@@ -498,7 +624,7 @@ module trk_sequencer #(
                 if (!finish_late) begin
                     push_entry.iters = finish_iters;
                 end
-                if (!finish_late && finish_status_q == ST_OK) begin
+                if (finish_keep) begin
                     write_entry.x     = finish_wx;
                     write_entry.y     = finish_wy;
                     write_entry.state = TT_TRACKED;
@@ -529,6 +655,8 @@ module trk_sequencer #(
             parse_invalid   <= 1'b0;
             parse_duplicate <= 1'b0;
             parse_late      <= 1'b0;
+            parse_dead      <= 1'b0;
+            parse_holds_frame <= 1'b0;
             scan_first      <= '0;
             scan_id         <= '0;
             scan_frame      <= '0;
@@ -615,14 +743,23 @@ module trk_sequencer #(
                         tt_addr      <= {candidate_id, 1'b0};
                         state        <= S_SCAN_A;
                     end else begin
-                        req_ready <= !cfg_pending && queue_space;
+                        req_ready <= !cfg_pending && queue_space && !scrub_urgent;
+                        if (scrub_read || scrub_write) begin
+                            tt_men  <= 1'b1;
+                            tt_ren  <= scrub_read;
+                            tt_wen  <= scrub_write;
+                            tt_addr <= scrub_address;
+                        end
                     end
                 end
 
+                // A track request reads the word of frame f first and then the
+                // word of frame f - 1, which decides the answer in S_PARSE_E
                 S_PARSE_A: begin
                     parse_invalid   <= (req_kind == 2'd3);
                     parse_duplicate <= req_waiting || req_running;
                     parse_late      <= req_distance[3];
+                    parse_dead      <= frame_dead(req_frame, newest_frame);
                     if (req_kind == 2'd2) begin
                         cfg_pending <= 1'b1;
                         state       <= S_IDLE;
@@ -630,13 +767,18 @@ module trk_sequencer #(
                         if (req_kind == 2'd0) begin
                             tt_men  <= 1'b1;
                             tt_ren  <= 1'b1;
-                            tt_addr <= {req_id, ~req_frame[0]};
+                            tt_addr <= {req_id, req_frame[0]};
                         end
                         state <= S_PARSE_B;
                     end
                 end
 
                 S_PARSE_B: begin
+                    if (req_kind == 2'd0) begin
+                        tt_men  <= 1'b1;
+                        tt_ren  <= 1'b1;
+                        tt_addr <= {req_id, ~req_frame[0]};
+                    end
                     state <= S_PARSE_C;
                 end
 
@@ -645,7 +787,12 @@ module trk_sequencer #(
                 end
 
                 S_PARSE_D: begin
-                    if (parse_status != ST_INVALID && parse_status != ST_DUPLICATE) begin
+                    parse_holds_frame <= (table_entry.state != 2'd0) && (table_entry.frame == req_frame);
+                    state             <= S_PARSE_E;
+                end
+
+                S_PARSE_E: begin
+                    if (parse_write) begin
                         tt_men  <= 1'b1;
                         tt_wen  <= 1'b1;
                         tt_addr <= {req_id, req_frame[0]};
