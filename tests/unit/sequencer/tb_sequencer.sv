@@ -135,6 +135,10 @@ module tb_sequencer;
         u_table.u_mem.i_SRAM_1P_behavioral_bm_bist.memory[address] = value;
     endtask
 
+    task automatic check_empty(input int id, input int parity);
+        check_int($sformatf("table %0d parity %0d empty", id, parity), table_peek(2 * id + parity), 0);
+    endtask
+
     task automatic check_entry(input int id, input int frame, input int state, input int x, input int y);
         logic [63:0] word;
         word = table_peek(2 * id + (frame % 2));
@@ -303,6 +307,7 @@ module tb_sequencer;
     int              row_limit = 65535;
     int              query_count = 0;
     int              verdict_pipe [3] = '{-1, -1, -1};
+    bit              old_queries = 1'b0;
 
     function automatic int pick_verdict(input int c);
         foreach (verdict_script[k]) begin
@@ -334,7 +339,7 @@ module tb_sequencer;
             verdict_pipe[0] = -1;
             if (q_valid) begin
                 query_count++;
-                if (q_frame != frame_count) begin
+                if (q_frame != frame_count && !old_queries) begin
                     fail($sformatf("query for frame %0d while frame %0d is newest", q_frame, frame_count));
                 end
                 verdict_pipe[0] = pick_verdict(q_c);
@@ -535,10 +540,19 @@ module tb_sequencer;
         end
     endtask
 
+    // Frame starts keep frame_gap cycles apart, more than a scrub pass of an idle
+    // block, unless a test sets a shorter gap
+    int frame_gap = 4500;
+    int frame_changed_at = -1000000;
+
     task automatic set_frame(input int frame);
         @(negedge clk);
-        frame_seen  = 1'b1;
-        frame_count = 4'(frame);
+        while (cycle - frame_changed_at < frame_gap) begin
+            @(negedge clk);
+        end
+        frame_seen       = 1'b1;
+        frame_count      = 4'(frame);
+        frame_changed_at = cycle;
     endtask
 
     task automatic start_block();
@@ -613,13 +627,13 @@ module tb_sequencer;
 
         send_track(11, 5, 500, 600);
         expect_result(11, 5, NO_HISTORY, 500, 600, 0);
-        check_entry(11, 5, 3, 0, 0);
+        check_empty(11, 1);
         send_track(11, 6, 500, 600);
         expect_result(11, 6, NO_HISTORY, 500, 600, 0);
 
         send_track(12, 3, 700, 800);
         expect_result(12, 3, LATE, 700, 800, 0);
-        check_entry(12, 3, 3, 0, 0);
+        check_empty(12, 1);
 
         send_new(30, 2, 900, 900);
         expect_result(30, 2, NEW_TRACK, 900, 900, 0);
@@ -630,7 +644,8 @@ module tb_sequencer;
         expect_result(20, 4, NEW_TRACK, 5000, 10000, 0);
         send_track(20, 5, 5000, 10385);
         expect_result(20, 5, OUT_OF_BAND, 5000, 10385, 0);
-        check_entry(20, 5, 3, 0, 0);
+        check_empty(20, 1);
+        check_entry(20, 4, 2, 5000, 10000);
 
         send_new(21, 4, 5000, 10000);
         expect_result(21, 4, NEW_TRACK, 5000, 10000, 0);
@@ -971,6 +986,278 @@ module tb_sequencer;
         expect_no_more_results(300);
     endtask
 
+    // Answers decided at acceptance keep the entries of other frames
+    task automatic test_acceptance();
+        start_block();
+
+        // Before any frame, for frame 15
+        send_new(178, 15, 3000, 4000);
+        expect_result(178, 15, NEW_TRACK, 3000, 4000, 0);
+        send_new(179, 15, 5000, 4000);
+        expect_result(179, 15, NEW_TRACK, 5000, 4000, 0);
+        set_frame(0);
+        send_track(178, 0, 3040, 4040);
+        send_track(179, 0, 5040, 4040);
+        expect_result(178, 0, OK, 3040, 4040, 2);
+        expect_result(179, 0, OK, 5040, 4040, 2);
+
+        // LATE for frame 14 and NO_HISTORY for frame 2 while frame 0 is newest
+        send_track(178, 14, 3100, 4100);
+        expect_result(178, 14, LATE, 3100, 4100, 0);
+        send_track(179, 2, 5100, 4100);
+        expect_result(179, 2, NO_HISTORY, 5100, 4100, 0);
+        check_entry(178, 0, 2, 3040, 4040);
+        check_entry(179, 0, 2, 5040, 4040);
+
+        // Both are still tracked into frame 1 from their frame 0 positions
+        send_track(178, 1, 3080, 4080);
+        send_track(179, 1, 5080, 4080);
+        repeat (200) @(negedge clk);
+        arm_break();
+        check_int("frame 1 tracks wait for their frame", results.size(), 0);
+        set_frame(1);
+        expect_result(178, 1, OK, 3080, 4080, 2);
+        expect_result(179, 1, OK, 5080, 4080, 2);
+        check_int("178 tracked from frame 0", jobs_with_template(0, 3040, 4040), 1);
+        check_int("179 tracked from frame 0", jobs_with_template(0, 5040, 4040), 1);
+
+        // OUT_OF_BAND for frame 2 leaves the frame 0 and frame 1 entries
+        send_track(179, 2, 5080, 4500);
+        expect_result(179, 2, OUT_OF_BAND, 5080, 4500, 0);
+        check_entry(179, 0, 2, 5040, 4040);
+        check_entry(179, 1, 2, 5080, 4080);
+
+        // OK in frame 1, a stray request for frame 3, then frame 2
+        send_new(180, 0, 7000, 4000);
+        expect_result(180, 0, NEW_TRACK, 7000, 4000, 0);
+        send_track(180, 1, 7040, 4040);
+        expect_result(180, 1, OK, 7040, 4040, 2);
+        send_track(180, 3, 7200, 4200);
+        expect_result(180, 3, NO_HISTORY, 7200, 4200, 0);
+        check_entry(180, 1, 2, 7040, 4040);
+        send_track(180, 2, 7080, 4080);
+        repeat (200) @(negedge clk);
+        check_int("frame 2 track waits for its frame", results.size(), 0);
+        set_frame(2);
+        expect_result(180, 2, OK, 7080, 4080, 2);
+        check_int("180 tracked from frame 1", jobs_with_template(0, 7040, 4040), 1);
+
+        // LATE for frame 1, which the table holds, loses that entry
+        send_track(178, 1, 3090, 4090);
+        expect_result(178, 1, LATE, 3090, 4090, 0);
+        check_entry(178, 1, 3, 0, 0);
+        send_track(178, 2, 3100, 4100);
+        expect_result(178, 2, NO_HISTORY, 3100, 4100, 0);
+
+        // A new track for frame 1 is kept, one for the dead frame 0 is lost
+        send_new(181, 1, 9000, 4000);
+        expect_result(181, 1, NEW_TRACK, 9000, 4000, 0);
+        check_entry(181, 1, 2, 9000, 4000);
+        send_new(182, 0, 9500, 4000);
+        expect_result(182, 0, NEW_TRACK, 9500, 4000, 0);
+        check_entry(182, 0, 3, 0, 0);
+        expect_no_more_results(200);
+    endtask
+
+    // Entries many frames old are no history
+    task automatic test_absence();
+        start_block();
+        for (int k = 0; k < 8; k++) begin
+            send_new(200 + k, 0, 1000 + 100 * k, 2000);
+            expect_result(200 + k, 0, NEW_TRACK, 1000 + 100 * k, 2000, 0);
+            send_new(210 + k, 0, 1000 + 100 * k, 3000);
+            expect_result(210 + k, 0, NEW_TRACK, 1000 + 100 * k, 3000, 0);
+        end
+        for (int frame = 0; frame <= 16; frame++) begin
+            set_frame(frame % 16);
+        end
+
+        // Frame 17, numbered 1
+        set_frame(1);
+        for (int k = 0; k < 8; k++) begin
+            send_track(200 + k, 1, 1000 + 100 * k, 2000);
+        end
+        arm_break();
+        for (int k = 0; k < 8; k++) begin
+            expect_result(200 + k, 1, NO_HISTORY, 1000 + 100 * k, 2000, 0);
+        end
+        for (int frame = 18; frame <= 32; frame++) begin
+            set_frame(frame % 16);
+        end
+
+        // Frame 33, numbered 1
+        set_frame(1);
+        for (int k = 0; k < 8; k++) begin
+            send_track(210 + k, 1, 1000 + 100 * k, 3000);
+        end
+        for (int k = 0; k < 8; k++) begin
+            expect_result(210 + k, 1, NO_HISTORY, 1000 + 100 * k, 3000, 0);
+        end
+        check_int("no track ran", jobs.size(), 0);
+        expect_no_more_results(200);
+    endtask
+
+    // Scrub reads seen at the table port while the executor is idle
+    int scrub_seen_at = -1;
+
+    task automatic wait_for_read(input int address);
+        int waited = 0;
+        while (!(tt_men && tt_ren && !tt_wen && tt_addr == 10'(address))) begin
+            @(negedge clk);
+            waited++;
+            if (waited > 20000) begin
+                fail($sformatf("no read of table word %0d while the block is idle", address));
+                return;
+            end
+        end
+        scrub_seen_at = cycle;
+    endtask
+
+    // Drives the request from this falling edge on
+    task automatic send_here(input logic [63:0] word);
+        req_valid = 1'b1;
+        req_data  = word;
+        while (!req_ready) begin
+            @(negedge clk);
+        end
+        @(posedge clk);
+        #1;
+        accepted++;
+        accepted_at = cycle;
+        req_valid = 1'b0;
+        req_data  = '0;
+    endtask
+
+    // Writes that land between a scrub read and its write win
+    task automatic test_scrub_race();
+        start_block();
+        send_new(300, 0, 3000, 3000);
+        send_new(301, 0, 3010, 3010);
+        send_new(400, 0, 4000, 4000);
+        send_new(400, 3, 4100, 4100);
+        send_new(401, 2, 4200, 4200);
+        repeat (50) @(negedge clk);
+        check_int("new tracks answered", results.size(), 5);
+        results.delete();
+        set_frame(0);
+        set_frame(1);
+
+        // Frame 0 is dead from frame 2 on. A new track for ID 300 and a waiting
+        // track for ID 400 replace their dead words right after the scrub read them.
+        set_frame(2);
+        wait_for_read(600);
+        send_here(track_word(1, 300, 2, 3500, 3500));
+        check_int("new track taken right after the scrub read", accepted_at - scrub_seen_at <= 2, 1);
+        wait_for_read(800);
+        send_here(track_word(0, 400, 4, 4150, 4150));
+        check_int("track taken right after the scrub read", accepted_at - scrub_seen_at <= 2, 1);
+        expect_result(300, 2, NEW_TRACK, 3500, 3500, 0);
+        repeat (4500) @(negedge clk);
+        arm_break();
+        check_entry(300, 2, 2, 3500, 3500);
+        check_entry(400, 4, 1, 0, 0);
+        check_empty(301, 0);
+        check_entry(400, 3, 2, 4100, 4100);
+        check_entry(401, 2, 2, 4200, 4200);
+
+        // Both go on from the entries written in the race
+        set_frame(3);
+        send_track(300, 3, 3520, 3520);
+        expect_result(300, 3, OK, 3520, 3520, 2);
+        check_int("300 tracked from its new track", jobs_with_template(0, 3500, 3500), 1);
+        set_frame(4);
+        expect_result(400, 4, OK, 4150, 4150, 2);
+        check_int("400 tracked from frame 3", jobs_with_template(0, 4100, 4100), 1);
+        expect_no_more_results(200);
+    endtask
+
+    // Frame starts closer than a pass make it urgent
+    task automatic test_urgency();
+        logic [63:0] dead;
+        int          frame6_at;
+        int          frame9_at;
+        int          held;
+        int          left;
+        start_block();
+        dead = '0;
+        dead[37:36] = 2'd2;
+        dead[35:32] = 4'd4;
+        dead[31:0]  = 32'h1234_5678;
+        for (int k = 0; k < 1024; k++) begin
+            table_poke(k, dead);
+        end
+
+        // The pass of frame 5 finds nothing dead, frame 6 kills the frame 4 entries
+        set_frame(5);
+        send_new(502, 4, 6000, 6000);
+        expect_result(502, 4, NEW_TRACK, 6000, 6000, 0);
+        script_pass(0, 6000, 6000, OK, 6010, 6010, 3, 1500);
+        script_verdict(6005, VLATE, 1);
+        old_queries = 1'b1;
+        send_track(502, 5, 6010, 6010);
+        send_new(501, 5, 7000, 7000);
+        expect_result(501, 5, NEW_TRACK, 7000, 7000, 0);
+        send_track(501, 6, 7010, 7010);
+        frame_gap = 1000;
+        set_frame(6);
+        frame6_at = cycle;
+
+        // Requests and scans are held until the running pass ends, and the
+        // running track ends meanwhile. The band writer's re-check of that track
+        // is for frame 5 and answers LATE.
+        repeat (4) @(negedge clk);
+        send_new(500, 6, 8000, 8000);
+        held = accepted_at - frame6_at;
+        $display("request held for %0d cycles after the second frame start", held);
+        arm_break();
+        check_int("request held until the urgent pass ends", held > 2500, 1);
+        expect_result(502, 5, LATE, 6010, 6010, 0);
+        check_int("track ended during the urgent pass", last_result_at < accepted_at, 1);
+        wait_for_job(0, 7000, 7000);
+        check_int("waiting track held during the urgent pass", jobs[find_job(0, 7000, 7000)].at - frame6_at > 2500, 1);
+        old_queries = 1'b0;
+        expect_result(500, 6, NEW_TRACK, 8000, 8000, 0);
+        expect_result(501, 6, OK, 7010, 7010, 2);
+
+        // The queued pass clears the words that the first one passed before frame 6
+        repeat (6000) @(negedge clk);
+        left = 0;
+        for (int k = 0; k < 1024; k++) begin
+            if (table_peek(k) == dead) begin
+                left++;
+            end
+        end
+        check_int("dead entries left after the queued pass", left, 0);
+        check_entry(502, 5, 3, 0, 0);
+        check_entry(500, 6, 2, 8000, 8000);
+
+        // Every word dead and the pass urgent from its start: a request held on
+        // the port measures the pass
+        dead[35:32] = 4'd7;
+        for (int k = 0; k < 1024; k++) begin
+            table_poke(k, dead);
+        end
+        frame_gap = 4500;
+        set_frame(8);
+        frame_gap = 1;
+        set_frame(9);
+        frame9_at = cycle;
+        repeat (4) @(negedge clk);
+        send_new(503, 9, 9000, 9000);
+        $display("urgent pass over 1,024 dead words: %0d cycles", accepted_at - frame9_at);
+        check_int("urgent pass within 5,200 cycles", accepted_at - frame9_at <= 5200, 1);
+        expect_result(503, 9, NEW_TRACK, 9000, 9000, 0);
+        repeat (6000) @(negedge clk);
+        left = 0;
+        for (int k = 0; k < 1024; k++) begin
+            if (table_peek(k) == dead) begin
+                left++;
+            end
+        end
+        check_int("dead entries left after the urgent pass", left, 0);
+        expect_no_more_results(200);
+    endtask
+
     // Watchdog
     initial begin
         int limit;
@@ -998,6 +1285,10 @@ module tb_sequencer;
             "backward":     test_backward();
             "late":         test_late();
             "fairness":     test_fairness();
+            "acceptance":   test_acceptance();
+            "absence":      test_absence();
+            "scrub_race":   test_scrub_race();
+            "urgency":      test_urgency();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
         if (break_armed) begin
