@@ -410,7 +410,6 @@ module trk_sequencer #(
     logic    finish_free;
     logic    parse_write;
     logic    scrub_urgent;
-    logic    scrub_turn;
     entry_t  write_entry;
 
     // In idle a request is taken when req_ready is high, which it is from the
@@ -425,7 +424,7 @@ module trk_sequencer #(
     assign can_finish   = any_end && queue_space;
     assign can_apply    = cfg_pending && !any_waiting && all_free;
     assign can_scan     = candidate_valid && queue_space && (any_free || !scan_blocked) &&
-                          !scrub_urgent && !(scrub_turn && scrub_wants);
+                          !scrub_urgent && !(scrub_wants && !req_ready && !prefer_scan);
     assign take_scan    = can_scan && (prefer_scan || !can_request);
 
     // Table scrub. Every frame start begins a pass over the 1,024 words, or, while a
@@ -435,8 +434,12 @@ module trk_sequencer #(
     // table_word, and a dead tracked entry is written empty in a later free cycle.
     // The scrub only starts a read in idle, where no parse or scan still waits for
     // table_word, and its word is judged before any later read can land there.
-    // The scan of tracks waiting for a later frame takes every idle cycle, so after
-    // each scan the scrub gets the next free cycle before another scan.
+    //
+    // The scrub takes only idle cycles with req_ready low, so that its decision
+    // stays clear of req_valid, and holds req_ready low in the cycles that it will
+    // want next. There it also goes ahead of a scan that is not owed a turn after a
+    // request, since the scan of tracks waiting for a later frame would otherwise
+    // take every idle cycle.
     localparam logic [2:0] SC_READ   = 3'd0;
     localparam logic [2:0] SC_FLIGHT = 3'd1;
     localparam logic [2:0] SC_LAND   = 3'd2;
@@ -450,8 +453,9 @@ module trk_sequencer #(
     logic [2:0] scrub_step;
     logic       scrub_hazard;
     logic       scrub_wants;
+    logic       scrub_claim;
     logic       frame_start;
-    logic       exec_free;
+    logic       scrub_free;
     logic       scrub_read;
     logic       scrub_write;
     logic       scrub_word_done;
@@ -461,11 +465,12 @@ module trk_sequencer #(
 
     // Idle cycles with nothing else to do. A scrub write also waits for a cycle
     // without another write at the port, so that the hazard flag has seen them all.
-    assign exec_free   = (state == S_IDLE) && !take_request && !can_finish && !can_apply && !take_scan;
+    assign scrub_free  = (state == S_IDLE) && !req_ready && !can_finish && !can_apply && !can_scan;
     assign scrub_wants = (scrub_active && (scrub_step == SC_READ)) ||
                          ((scrub_step == SC_WRITE) && !scrub_hazard && !tt_wen);
-    assign scrub_read  = exec_free && scrub_active && (scrub_step == SC_READ);
-    assign scrub_write = exec_free && !tt_wen && !scrub_hazard && (scrub_step == SC_WRITE);
+    assign scrub_read  = scrub_free && scrub_active && (scrub_step == SC_READ);
+    assign scrub_write = scrub_free && !tt_wen && !scrub_hazard && (scrub_step == SC_WRITE);
+    assign scrub_claim = scrub_active && (scrub_step != SC_FLIGHT) && (scrub_step != SC_LAND) && !scrub_read;
 
     assign scrub_dead      = (table_entry.state == TT_TRACKED) && frame_dead(table_entry.frame, newest_frame);
     assign scrub_word_done = ((scrub_step == SC_CHECK) && !scrub_dead) ||
@@ -480,15 +485,8 @@ module trk_sequencer #(
             scrub_address <= '0;
             scrub_step    <= SC_READ;
             scrub_hazard  <= 1'b0;
-            scrub_turn    <= 1'b0;
         end else begin
             scrub_newest <= newest_frame;
-
-            if (scrub_read || scrub_write) begin
-                scrub_turn <= 1'b0;
-            end else if (state == S_IDLE && !take_request && !can_finish && !can_apply && take_scan) begin
-                scrub_turn <= 1'b1;
-            end
 
             // Word steps
             case (scrub_step)
@@ -743,13 +741,13 @@ module trk_sequencer #(
                         tt_addr      <= {candidate_id, 1'b0};
                         state        <= S_SCAN_A;
                     end else begin
-                        req_ready <= !cfg_pending && queue_space && !scrub_urgent;
-                        if (scrub_read || scrub_write) begin
-                            tt_men  <= 1'b1;
-                            tt_ren  <= scrub_read;
-                            tt_wen  <= scrub_write;
-                            tt_addr <= scrub_address;
-                        end
+                        req_ready <= !cfg_pending && queue_space && !scrub_urgent && !scrub_claim;
+                    end
+                    if (scrub_read || scrub_write) begin
+                        tt_men  <= 1'b1;
+                        tt_ren  <= scrub_read;
+                        tt_wen  <= scrub_write;
+                        tt_addr <= scrub_address;
                     end
                 end
 

@@ -540,9 +540,9 @@ module tb_sequencer;
         end
     endtask
 
-    // Frame starts keep frame_gap cycles apart, more than a scrub pass of an idle
-    // block, unless a test sets a shorter gap
-    int frame_gap = 4500;
+    // Frame starts keep frame_gap cycles apart, more than a scrub pass beside the
+    // scan of a few waiting tracks, unless a test sets a shorter gap
+    int frame_gap = 10000;
     int frame_changed_at = -1000000;
 
     task automatic set_frame(input int frame);
@@ -1062,6 +1062,7 @@ module tb_sequencer;
     // Entries many frames old are no history
     task automatic test_absence();
         start_block();
+        frame_gap = 4500;
         for (int k = 0; k < 8; k++) begin
             send_new(200 + k, 0, 1000 + 100 * k, 2000);
             expect_result(200 + k, 0, NEW_TRACK, 1000 + 100 * k, 2000, 0);
@@ -1192,11 +1193,13 @@ module tb_sequencer;
         send_new(502, 4, 6000, 6000);
         expect_result(502, 4, NEW_TRACK, 6000, 6000, 0);
         script_pass(0, 6000, 6000, OK, 6010, 6010, 3, 1500);
+        script_verdict(6005, ELIGIBLE, 1);
         script_verdict(6005, VLATE, 1);
         old_queries = 1'b1;
         send_track(502, 5, 6010, 6010);
         send_new(501, 5, 7000, 7000);
         expect_result(501, 5, NEW_TRACK, 7000, 7000, 0);
+        row_limit = 0;
         send_track(501, 6, 7010, 7010);
         frame_gap = 1000;
         set_frame(6);
@@ -1204,8 +1207,15 @@ module tb_sequencer;
 
         // Requests and scans are held until the running pass ends, and the
         // running track ends meanwhile. The band writer's re-check of that track
-        // is for frame 5 and answers LATE.
+        // is for frame 5 and answers LATE. The waiting track becomes eligible
+        // during the pass.
         repeat (4) @(negedge clk);
+        fork
+            begin
+                repeat (100) @(negedge clk);
+                row_limit = 65535;
+            end
+        join_none
         send_new(500, 6, 8000, 8000);
         held = accepted_at - frame6_at;
         $display("request held for %0d cycles after the second frame start", held);
@@ -1237,7 +1247,7 @@ module tb_sequencer;
         for (int k = 0; k < 1024; k++) begin
             table_poke(k, dead);
         end
-        frame_gap = 4500;
+        frame_gap = 10000;
         set_frame(8);
         frame_gap = 1;
         set_frame(9);
