@@ -123,9 +123,10 @@ rising edge of ``pix_clk``. A sensor frame starts at its first pixel, not at the
 the rise of ``sen_fval`` and pixels from the rise of ``sen_lval``. Pixels beyond the 640th of a line
 and lines beyond the 480th are ignored. A line with fewer pixels is never complete, so tracks that
 need it are answered with a status (see Statuses). A frame may have fewer lines. Rows that do not
-arrive are never complete. Line and frame blanking may have any length. ``pix_clk`` may stop in line
-or frame blanking, and the block goes on when it runs again. At 858 x 525 clocks a frame, 60
-frames/s arrive at 27 MHz.
+arrive are never complete. Line and frame blanking may have any length, but sensor frames must start
+at least 500 ``pix_clk`` periods apart, so that the track table can retire the entries of passed
+frames. ``pix_clk`` may stop in line or frame blanking, and the block goes on when it runs again. At
+858 x 525 clocks a frame, 60 frames/s arrive at 27 MHz.
 
 Replay stream
 -------------

@@ -489,6 +489,28 @@ After the core reset the sequencer writes every word empty (1,024 cycles and a f
 because the SRAM powers up with random contents. A flop array of 512 waiting bits marks the
 waiting tracks.
 
+Each track has two words, one for each frame parity. A track request reads the word of frame f and
+then the word of frame f − 1, and the answer is decided one cycle after the second read lands, so
+the parse takes six cycles. The f − 1 word is history only if it is tracked and holds that frame
+number. The f word is written for a new track, for a request that waits, and for an answer decided
+at acceptance only if it holds frame f, which it then marks lost.
+
+A 4-bit frame number repeats every 16 frames, so entries must not outlive their frame. With newest
+frame F, a tracked entry is only written with a frame number n for which (n − F) mod 16 is 15 or 0
+to 7, and n is dead once that distance is 8 to 14. A new track for a frame 8 to 14 behind, or a
+track that ends after its frame has died, writes its word lost. After every frame start a scrub pass
+reads all 1,024 words in the sequencer's idle cycles, one word at a time, and writes empty each
+tracked entry whose number is dead. Waiting entries are left to the scan, and a scrub write is
+dropped if another write reaches the word after the scrub's read. A frame start during a pass queues
+one more pass and makes the running one urgent, which holds new requests and scans until it ends. An
+urgent pass takes at most 5,200 cycles. An entry of frame g dies at frame g + 2, and the scrub must
+see it before frame g + 9, from which its number reads as a frame to come. The worst case is a pass
+that is running when the entry dies: it turns urgent and ends within 5,200 cycles, and the next
+pass, urgent from the first frame start after it begins, must end before frame g + 9. That holds
+when frames start at least a third of 5,200 cycles apart, 1,734 cycles or 434 ``pix_clk`` periods,
+which the interface rounds up to 500 ``pix_clk`` periods. Standard frames start 450,450 periods
+apart.
+
 Eligibility
 ~~~~~~~~~~~
 
