@@ -631,6 +631,14 @@ module trk_fetch #(
     assign fresh_even = context_even[fresh_ctx];
     assign fresh_odd = context_odd[fresh_ctx];
 
+    // At P = 3 rows 0, 4 and 8 of the window lie in one pair, so that pair is read in every
+    // cycle of an iteration and template reads there wait for the fetch to idle. Each
+    // context keeps its window's last row, and while the window origin and level stay the
+    // same the last read cycle takes the row from there and leaves the pair free.
+    logic        cache_hit;
+    logic        cache_used;
+    logic [71:0] cache_data;
+
     always_comb begin
         beat_want = issue_active || (|ready_mask);
         if (issue_active) begin
@@ -678,7 +686,7 @@ module trk_fetch #(
             row = beat_first + {2'b00, lead};
             slot_row = {2'b00, beat_by[1:0]} + row;
             quotient = (slot_row[3:2] == 2'd3) ? 2'd2 : slot_row[3:2];
-            pair_want[k] = beat_want && ({2'b00, lead} < beat_count);
+            pair_want[k] = beat_want && ({2'b00, lead} < beat_count) && !(cache_hit && lead == 2'd1);
             pair_addr_even[10*k +: 10] = beat_even[10*quotient +: 10];
             pair_addr_odd[10*k +: 10] = beat_odd[10*quotient +: 10];
         end
@@ -840,6 +848,62 @@ module trk_fetch #(
                 end
             end
         end
+        if (cache_used) begin
+            rotate_in[1] = cache_data;
+        end
+    end
+
+    if (P == 3) begin : g_row_cache
+        logic [CONTEXTS-1:0] valid;
+        logic [71:0]         row [CONTEXTS];
+        logic [9:0]          row_x [CONTEXTS];
+        logic [8:0]          row_y [CONTEXTS];
+        logic [1:0]          row_level [CONTEXTS];
+        logic                next_hit;
+        logic [3:0]          hit_stage;
+
+        // judged in the cycle before the last one, from the issue registers
+        assign cache_hit = issue_active && beat_last && next_hit;
+        assign cache_data = row[tag_4.ctx];
+        assign cache_used = hit_stage[3];
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                valid <= '0;
+                next_hit <= 1'b0;
+                hit_stage <= '0;
+                for (int x = 0; x < CONTEXTS; x++) begin
+                    row[x] <= '0;
+                    row_x[x] <= '0;
+                    row_y[x] <= '0;
+                    row_level[x] <= '0;
+                end
+            end else begin
+                hit_stage <= {hit_stage[2:0], beat_go && cache_hit};
+                if (beat_go && beat_index == 2'(BEATS - 2)) begin
+                    next_hit <= valid[beat_ctx] && row_x[beat_ctx] == beat_bx && row_y[beat_ctx] == beat_by
+                             && row_level[beat_ctx] == beat_level;
+                end
+                if (beat_go && beat_last && !cache_hit) begin
+                    valid[beat_ctx] <= 1'b0;
+                    row_x[beat_ctx] <= beat_bx;
+                    row_y[beat_ctx] <= beat_by;
+                    row_level[beat_ctx] <= beat_level;
+                end
+                if (tag_4.valid && tag_4.last && !cache_used) begin
+                    valid[tag_4.ctx] <= 1'b1;
+                    row[tag_4.ctx] <= rotate_in[1];
+                end
+                // a new job may search the other frame's bands
+                if (job_valid && job_ready) begin
+                    valid[job_ctx] <= 1'b0;
+                end
+            end
+        end
+    end else begin : g_no_cache
+        assign cache_hit = 1'b0;
+        assign cache_used = 1'b0;
+        assign cache_data = '0;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
