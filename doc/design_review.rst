@@ -206,8 +206,9 @@ Changes after RTL freeze
 ------------------------
 
 The RTL was frozen at commit 67ec3a6 with the outline. Each later change has a row here with its
-reason, keeps the function and the outline, and is carried as a patch in ``eco/`` that ``make
-eco-rtl`` applies to a copy of the frozen RTL.
+reason and keeps the outline. C1 keeps the function and is carried as a patch in ``eco/`` that
+``make eco-rtl`` applies to a copy of the RTL. C2 to C5 mend faults of the function, change
+``rtl/`` itself, and the layout is built again from them.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +232,28 @@ eco-rtl`` applies to a copy of the frozen RTL.
        setup at sign-off (runs/global_route_repair.rst)
      - all twelve bench runs; sign-off's ``rtl`` check of the frozen layout against the patched
        RTL, in the ECO's configuration
+   * - C2
+     - an answer decided at acceptance overwrote the other frame's entry of its parity: after an
+       ``OK`` in frame 0, a stray request for frame 14 (``LATE``) or frame 2 (``NO_HISTORY``) made
+       the next request for frame 1 ``NO_HISTORY``
+     - high
+     - such an answer loses only the entry of its own frame, which the parse reads as a second word
+       (interface, Requests; plan, Track table)
+     - bench run ``frames``; sequencer unit test ``acceptance``
+   * - C3
+     - an entry 16 frames old read as history, since a word keeps a 4-bit frame number
+     - high
+     - a scrub after every frame start empties tracked entries whose frame number has died, and
+       sensor frames must start at least 500 ``pix_clk`` periods apart (plan, Track table)
+     - bench run ``reset_core`` (absence of 17 frames); sequencer unit tests ``absence``,
+       ``scrub_race`` and ``urgency``
+   * - C4
+     - a ``pix_rst_n`` assertion cleared the FIFO read sides at any point of the ``clk`` period,
+       while their outputs fed core queues outside that reset, so a queue could take a push in
+       some flops and not in others and hand out every later entry one push late
+     - high
+     - ``pix_rst_n`` is sampled through two flops on ``pix_clk`` for assertion and release, and the
+       FIFO pointers and words are cleared by the core reset alone (plan, Clocks, resets and test)
+     - sign-off's ``crossings``; front-end unit test of ``pix_rst_n`` with words waiting; bench run
+       ``reset_pixel`` (no simulation failed before the change, since zero-delay simulation can't
+       split a push)

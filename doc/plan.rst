@@ -550,15 +550,19 @@ Near the top of the image, rows clip at 0 and the window is longer.
 Pipeline and throughput
 -----------------------
 
-A read cycle fetches up to four source rows, one for each residue, two adjacent words of each.
-Each pair aligns its 128 bits to the 9 pixels of a fetch row or the 11 of a template row before the
-data leaves the pair channel. An 11-pixel row at byte offset 6 or 7 spans three words, two of them in
-one bank, and is read in two cycles. With P patch rows a cycle, an iteration takes
-ceil(8 / P) read cycles. The fetch keeps the last source row of a cycle, so at P = 2 it reads three
-rows in the first cycle of an iteration and two in each later one. Each residue is then free at
-least once an iteration, and the template unit and the band writer use the free ones. A band write
-that has waited past the watermark of its pair's queue takes its bank and stalls the fetch for one
-cycle.
+A read cycle fetches up to four source rows, one for each residue, two adjacent words of each. Each
+pair aligns its 128 bits to the 9 pixels of a fetch row or the 11 of a template row before the data
+leaves the pair channel. An 11-pixel row at byte offset 6 or 7 spans three words, two of them in one
+bank, and is read in two cycles. With P patch rows a cycle, an iteration takes ceil(8 / P) read
+cycles. The fetch keeps the last source row of a cycle, so at P = 2 it reads three rows in the first
+cycle of an iteration and two in each later one. Each residue is then free at least once an
+iteration, and the template unit and the band writer use the free ones. At P = 3 an iteration reads
+nine rows in three cycles, and rows 0, 4 and 8 share one pair, which would be busy in every cycle
+and starve the template reads that need it. Each context at P = 3 therefore keeps row 8 of its
+window with the window's origin and level. While these stay the same from one iteration to the next,
+the last read cycle reads only row 7 and leaves row 8's pair free. A new job clears the copy. A band
+write that has waited past the watermark of its pair's queue takes its bank and stalls the fetch for
+one cycle.
 
 The loop from an iteration's last read to the next one's first read is 12 cycles, counted after
 the SRAM samples the last read address:
@@ -596,7 +600,9 @@ the SRAM samples the last read address:
 At P = 2 a context issues four read cycles and its next first read comes 12 cycles after its last,
 so it repeats every 15 cycles, and four contexts fill the fetch. A context that changes level or
 pass waits for its template, G and reciprocal, about 40 cycles for the backward pass's first level,
-whose template position is known only when the forward pass ends. Six contexts (seven at P = 3)
+whose template position is known only when the forward pass ends. On the worst burst, where
+set-ups queue behind each other, one takes 55 to 60 cycles from template dispatch at P = 2 and 60
+to 64 at P = 3. Six contexts (seven at P = 3)
 cover the loop and one such wait. The template unit builds the next level's template while a
 context iterates, in a template slot of its own, so there are two slots more than contexts.
 
