@@ -601,8 +601,8 @@ At P = 2 a context issues four read cycles and its next first read comes 12 cycl
 so it repeats every 15 cycles, and four contexts fill the fetch. A context that changes level or
 pass waits for its template, G and reciprocal, about 40 cycles for the backward pass's first level,
 whose template position is known only when the forward pass ends. On the worst burst, where set-ups
-queue behind each other, one takes 55 to 60 cycles from template dispatch at P = 2 and 60 to 64 at P
-= 3. Six contexts (seven at P = 3) cover the loop and one such wait. The template unit builds the
+queue behind each other, one takes 55 to 60 cycles from template dispatch at P = 2 and 60 to 64 at
+P = 3. Six contexts (seven at P = 3) cover the loop and one such wait. The template unit builds the
 next level's template while a context iterates, in a template slot of its own, so there are two
 slots more than contexts.
 
