@@ -322,8 +322,14 @@ because the model holds those paths to plain setup checks. The figures are writt
 ``rybnikon_trk_<corner>_derates.tsv`` beside the model (720 at each corner), and the model as
 written stays in ``work/rybnikon_trk_<corner>_underated.lib``.
 
-``scripts/derate_model.py``, run by ``make handoff`` after each session, then adds to every entry of
-a clock-to-output table the difference of its port's arrival with and without the derates. The
+``scripts/derate_model.py``, run by ``make handoff`` after each session, then moves every
+clock-to-output table so that it gives the port's derated arrival at the session's point: no input
+slew, and 10 fF beside the output pin's own capacitance, which the writer puts on the pin for the
+port's wire. The table's value there is read by linear interpolation, as the timer reads it, and
+the difference to the derated figure is added to every entry. Moving by the difference of the
+flat figures with and without the derates, as an earlier version did, left the model up to 10 ps
+off at the slow corner on layout J, because the writer's own table differs that much from flat
+timing between its load points. The
 late arrival goes to the groups without ``sdf_cond`` and the early one to those with it, since the
 writer keeps the early times there (146 groups at each corner). The script stops the target
 (exit 1) on a timing group or table that it does not know, on a clock-to-output arc without a
@@ -346,10 +352,9 @@ In the run of commit 2475629 the tables moved by these amounts (ns):
      - +0.058 to +0.122
      - -0.120 to -0.057
 
-Each arc moves by one figure over its whole table, taken at the session's slews (none at the
-ports) and its load of 10 fF. A uniform derate scales the table instead, so away from that point the
-model falls short by 5 % of the table's own change. For ``req_ready`` at the slow corner that is
-5 ps at 94 fF and 66 ps at the table's end of 1.2 pF.
+Each arc moves by one figure over its whole table, taken at that point. A uniform derate scales the
+table instead, so away from that point the model falls short by 5 % of the table's own change. For
+``req_ready`` at the slow corner that is 5 ps at 94 fF and 66 ps at the table's end of 1.2 pF.
 
 ``make handoff`` of commit 2475629 on the final layout (``9_eco.def`` of commit 640e1f5) kept every
 layout stage, took 6 min 15 s and passed the view check 55 of 55. ``model_ports.tcl`` gives these
