@@ -325,16 +325,15 @@ written stays in ``work/rybnikon_trk_<corner>_underated.lib``.
 ``scripts/derate_model.py``, run by ``make handoff`` after each session, then moves every
 clock-to-output table so that it gives the port's derated arrival at the session's point: no input
 slew, and 10 fF beside the output pin's own capacitance, which the writer puts on the pin for the
-port's wire. The table's value there is read by linear interpolation, as the timer reads it, and
-the difference to the derated figure is added to every entry. Moving by the difference of the
-flat figures with and without the derates, as an earlier version did, left the model up to 10 ps
-off at the slow corner on layout J, because the writer's own table differs that much from flat
-timing between its load points. The
-late arrival goes to the groups without ``sdf_cond`` and the early one to those with it, since the
-writer keeps the early times there (146 groups at each corner). The script stops the target
-(exit 1) on a timing group or table that it does not know, on a clock-to-output arc without a
-figure and on a figure without an arc. The checks and the clock pins' groups are kept as written.
-In the run of commit 2475629 the tables moved by these amounts (ns):
+port's wire. The table's value there is read by linear interpolation, as the timer reads it, and the
+difference to the derated figure is added to every entry. The move is taken from the table and not
+from the flat figures with and without the derates, because the writer's table differs from flat
+timing by up to 10 ps between its load points. The late arrival goes to the groups without
+``sdf_cond`` and the early one to those with it, since the writer keeps the early times there (146
+groups at each corner). The script stops the target (exit 1) on a timing group or table that it does
+not know, on a clock-to-output arc without a figure and on a figure without an arc. The checks and
+the clock pins' groups are kept as written. In the run of commit 2475629 the tables moved by these
+amounts (ns):
 
 .. list-table::
    :header-rows: 1
