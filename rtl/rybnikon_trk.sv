@@ -175,8 +175,11 @@ module rybnikon_trk #(
     logic [15:0]  q_c;
     logic         r_valid;
     logic [1:0]   r_verdict;
+    logic         r_settling;
 
-    trk_band_writer u_band_writer (
+    trk_band_writer #(
+        .P (P)
+    ) u_band_writer (
         .clk            (clk),
         .rst_n          (core_rst_n),
         .pv_valid       (pv_valid),
@@ -201,7 +204,8 @@ module rybnikon_trk #(
         .q_frame        (q_frame),
         .q_c            (q_c),
         .r_valid        (r_valid),
-        .r_verdict      (r_verdict)
+        .r_verdict      (r_verdict),
+        .r_settling     (r_settling)
     );
 
     // Fetch, template and solve, with the eight banks
@@ -362,6 +366,7 @@ module rybnikon_trk #(
     logic [63:0] tt_dout;
 
     trk_sequencer #(
+        .P        (P),
         .CONTEXTS (CONTEXTS)
     ) u_sequencer (
         .clk         (clk),
@@ -385,6 +390,7 @@ module rybnikon_trk #(
         .q_c         (q_c),
         .r_valid     (r_valid),
         .r_verdict   (r_verdict),
+        .r_settling  (r_settling),
         .cfg_limit   (cfg_limit),
         .cfg_eps     (cfg_eps),
         .cfg_texture (cfg_texture),

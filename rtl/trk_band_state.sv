@@ -8,7 +8,8 @@
 // generation, so the last words of an older frame that drain late are
 // ignored.
 module trk_band_state #(
-    parameter int ROWS = 44
+    parameter int ROWS = 44,
+    parameter int P = 2
 ) (
     input  logic       clk,
     input  logic       rst_n,
@@ -34,7 +35,8 @@ module trk_band_state #(
     input  logic [8:0] query_lo,
     output logic       late,
     output logic       missing,
-    output logic       waiting
+    output logic       waiting,
+    output logic       settling
 );
 
     logic [3:0]      frame;
@@ -211,5 +213,12 @@ module trk_band_state #(
     assign late    = later | (same & (query_lo < lowest));
     assign missing = same & check_any & ~moved & (|(absent & check_mask));
     assign waiting = ~same | moved | rows_short | (pending != 4'd0);
+
+    // The rows are there and only a row completing or the map moving holds the query
+    if (P == 3) begin : g_settling
+        assign settling = same & ~rows_short;
+    end else begin : g_no_settling
+        assign settling = 1'b0;
+    end
 
 endmodule

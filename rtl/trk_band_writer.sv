@@ -4,7 +4,9 @@
 // band table. Every band keeps its frame, newest complete row, lowest intact
 // row and a map of the rows that can no longer complete, from which the
 // eligibility queries are answered two cycles later.
-module trk_band_writer (
+module trk_band_writer #(
+    parameter int P = 2
+) (
     input  logic         clk,
     input  logic         rst_n,
 
@@ -34,7 +36,8 @@ module trk_band_writer (
     input  logic [3:0]   q_frame,
     input  logic [15:0]  q_c,
     output logic         r_valid,
-    output logic [1:0]   r_verdict
+    output logic [1:0]   r_verdict,
+    output logic         r_settling
 );
 
     // Band table, current levels 0 to 2 then previous levels 0 to 2. Level 2
@@ -371,6 +374,7 @@ module trk_band_writer (
     logic [5:0] band_late;
     logic [5:0] band_missing;
     logic [5:0] band_waiting;
+    logic [5:0] band_settling;
 
     for (genvar band = 0; band < 6; band++) begin : g_band
         localparam int LEVEL = band % 3;
@@ -385,7 +389,7 @@ module trk_band_writer (
             assign push         = push_request & rv_ready;
         end
 
-        trk_band_state #(.ROWS(BAND_ROWS[band])) u_state (
+        trk_band_state #(.ROWS(BAND_ROWS[band]), .P(P)) u_state (
             .clk          (clk),
             .rst_n        (rst_n),
             .frame_mark   ((band < 3) ? (pv_take & pv_frame_start) : (rv_take & rv_header & rv_frame)),
@@ -407,7 +411,8 @@ module trk_band_writer (
             .query_lo     (query_lo[LEVEL]),
             .late         (band_late[band]),
             .missing      (band_missing[band]),
-            .waiting      (band_waiting[band])
+            .waiting      (band_waiting[band]),
+            .settling     (band_settling[band])
         );
     end
 
@@ -435,6 +440,19 @@ module trk_band_writer (
                 end
             end
         end
+    end
+
+    // A wait in which every waiting band is only settling will clear within a few cycles
+    if (P == 3) begin : g_settling
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                r_settling <= 1'b0;
+            end else begin
+                r_settling <= query_valid && ((band_waiting & ~band_settling) == '0);
+            end
+        end
+    end else begin : g_no_settling
+        assign r_settling = 1'b0;
     end
 
 endmodule

@@ -6,6 +6,7 @@
 // engine on their own, and the engine's answers go through a short pipeline with the
 // rejection test.
 module trk_sequencer #(
+    parameter int P = 2,
     parameter int CONTEXTS = 6
 ) (
     input  logic               clk,
@@ -32,6 +33,7 @@ module trk_sequencer #(
     output logic [15:0]        q_c,
     input  logic               r_valid,
     input  logic [1:0]         r_verdict,
+    input  logic               r_settling,
 
     output logic [3:0]         cfg_limit,
     output logic [7:0]         cfg_eps,
@@ -527,6 +529,17 @@ module trk_sequencer #(
         end
     end
 
+    // A query can meet a row that is still completing, and its wait then sends the scan
+    // through every other waiting ID before it comes back, hundreds of cycles when the next
+    // burst waits. At P = 3 such a wait keeps the scan on its ID.
+    logic look_again;
+
+    if (P == 3) begin : g_look_again
+        assign look_again = r_settling;
+    end else begin : g_no_look_again
+        assign look_again = 1'b0;
+    end
+
     always_comb begin
         wait_set      = 1'b0;
         wait_clear    = 1'b0;
@@ -604,6 +617,8 @@ module trk_sequencer #(
                     end else if (r_verdict == VD_LATE || r_verdict == VD_MISSING) begin
                         push       = 1'b1;
                         wait_clear = 1'b1;
+                    end else if (look_again) begin
+                        pointer_load = 1'b1;
                     end
                 end
             end

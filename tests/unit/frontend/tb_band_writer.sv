@@ -27,6 +27,7 @@ module tb_band_writer;
     logic [15:0]  q_c = '0;
     logic         r_valid;
     logic [1:0]   r_verdict;
+    logic         r_settling;
 
     trk_band_writer dut (.*);
 

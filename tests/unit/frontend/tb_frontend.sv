@@ -49,6 +49,7 @@ module tb_frontend;
     logic         frame_seen;
     logic         r_valid;
     logic [1:0]   r_verdict;
+    logic         r_settling;
 
     trk_pixel_in u_pixel_in (
         .clk        (clk),
@@ -118,7 +119,8 @@ module tb_frontend;
         .q_frame        (4'd0),
         .q_c            (16'd0),
         .r_valid        (r_valid),
-        .r_verdict      (r_verdict)
+        .r_verdict      (r_verdict),
+        .r_settling     (r_settling)
     );
 
     always #4.6295 clk = ~clk;

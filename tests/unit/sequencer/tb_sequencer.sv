@@ -49,6 +49,7 @@ module tb_sequencer;
     logic [15:0] q_c;
     logic        r_valid = 1'b0;
     logic [1:0]  r_verdict = 2'd0;
+    logic        r_settling = 1'b0;
 
     logic [3:0]  cfg_limit;
     logic [7:0]  cfg_eps;
