@@ -49,7 +49,9 @@ module trk_fetch #(
 );
 
     localparam int BEATS = (8 + P - 1) / P;
-    localparam int SLOTS = CONTEXTS + 2;
+    // Two spare slots let only one context at a time hold its next level's template. At P = 3
+    // levels end often enough that the others then wait for theirs, so a third spare is added.
+    localparam int SLOTS = (P == 3) ? CONTEXTS + 3 : CONTEXTS + 2;
     localparam int TROWS = P + 2;
 
     localparam logic [3:0] IDLE = 4'd0;
