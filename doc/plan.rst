@@ -282,6 +282,10 @@ Pixels of one level and row come in increasing x.
    * - ``r_valid``, ``r_verdict[1:0]``
      - out
      - two cycles after the query: 0 eligible, 1 wait, 2 late, 3 missing row
+   * - ``r_settling``
+     - out
+     - with a wait, every waiting band has the track's rows and is only completing a row or
+       moving its map (P = 3 only, 0 at P = 2)
 
 The band writer tags a band with a new frame at the first word of that frame. A replay frame takes
 the ``frame_count`` in force at its frame-start entry.
@@ -604,7 +608,12 @@ whose template position is known only when the forward pass ends. On the worst b
 queue behind each other, one takes 55 to 60 cycles from template dispatch at P = 2 and 60 to 64 at
 P = 3. Six contexts (seven at P = 3) cover the loop and one such wait. The template unit builds the
 next level's template while a context iterates, in a template slot of its own, so there are two
-slots more than contexts.
+slots more than contexts (eight) at P = 2. At P = 3 levels end often enough that a second context
+would wait for its next template, so there are three more (ten). The sequencer's scan goes round
+all waiting IDs after a wait verdict. At P = 3, when the band writer flags the wait as settling, the
+scan stays on the same ID instead, since otherwise a track told to wait for a completing row loses
+a round of up to 8 cycles for each other waiting track (about 500 cycles with the next burst's 64
+tracks waiting).
 
 Worst burst
 ~~~~~~~~~~~
@@ -614,8 +623,11 @@ Worst burst
 if each stalled the fetch for a cycle the total would be 17,040 cycles. Template reads use free
 residues and do not stall the fetch. The window holds 6 x 3,432 = 20,592 cycles, a margin of 21 %
 over that bound. P = 1 would need 30,720 cycles, more than any band division of these memories
-allows, so P = 1 is not accepted. The dense workload of the testbench measures this case with
-tracks at the left and right edges on a row divisible by 8.
+allows, so P = 1 is not accepted. At P = 3 the burst needs 64 x 60 x 3 = 11,520 fetch cycles. The
+dense workload of the testbench measures this case twice, on rows 40 and 72, with tracks at the
+left and right edges, and fails a burst whose rate over whole groups of results exceeds ceil(8 / P)
+by more than the 8.2 % of band writes (4.33 cycles an iteration at P = 2, 3.24 at P = 3). It reads
+4.14 and 4.12 at P = 2, and 3.12 and 3.14 at P = 3 (``make throughput``).
 
 Set-up rate
 ~~~~~~~~~~~
@@ -655,7 +667,7 @@ Size and P
 ----------
 
 The first estimate was about 100,000 cells. The first full synthesis at P = 2 gave 184,487
-cells, and the RTL at the last recorded run gives 191,759 (26,729 registers and 80 clock gates).
+cells, and the RTL of layout J gives 192,077 (26,752 registers and 80 clock gates).
 The unit counts below come from synthesizing each unit alone with Yosys, so they are estimates
 that do not add up exactly to the whole.
 
@@ -690,7 +702,7 @@ that do not add up exactly to the whole.
 The excess lies mostly in the 32 products of the fetch (13 x 13 bits), the template's G products
 and the four 16 x 31 adjugate products of the solve, which run one iteration a cycle so that the
 loop stays at 12 cycles. P is a parameter of ``rybnikon_trk`` (2 or 3). At P = 3 synthesis gives
-214,051 cells, so P = 2, the nearer to the estimate, is the chosen value, and the planned size is
+226,856 cells, so P = 2, the nearer to the estimate, is the chosen value, and the planned size is
 corrected to about 190,000 cells rather than the function cut. The run records give the counts
 (section First full synthesis and placement).
 
