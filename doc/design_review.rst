@@ -257,3 +257,13 @@ reason and keeps the outline. C1 keeps the function and is carried as a patch in
      - sign-off's ``crossings``; front-end unit test of ``pix_rst_n`` with words waiting; bench run
        ``reset_pixel`` (no simulation failed before the change, since zero-delay simulation can't
        split a push)
+   * - C5
+     - at P = 3 an iteration took 3.30 cycles on the worst burst against ceil(8 / P) = 3: rows 0,
+       4 and 8 of a window share one pair, which the fetch read in every cycle, so template reads
+       waited and set-ups grew long, and the scan left a track whose rows were still completing
+       for a whole round of the other waiting tracks
+     - medium
+     - at P = 3 only: each context keeps row 8 of its window, ten template slots, and the scan
+       stays on a track whose bands are only settling (plan, Pipeline and throughput). The P = 2
+       netlist is unchanged
+     - ``make throughput`` (dense bursts at P = 2 and P = 3, fails at 3.26 on the old RTL)
