@@ -117,11 +117,13 @@ Resets and test
 ---------------
 
 ``rst_n`` and ``pix_rst_n`` are asynchronous, active low, and each must stay low for at least four
-``pix_clk`` periods (148.2 ns) while both clocks run. ``req_ready`` stays low in the first cycle
-after ``rst_n`` ends and while the track table clears (1,040 ``clk`` cycles). ``scan_en`` and
-``test_mode`` must be held low in functional use. With ``test_mode`` high, the reset synchronizers
-are bypassed for scan test. The block has 16 scan chains (``scan_in[15:0]``, ``scan_out[15:0]``);
-chain 15 runs on ``pix_clk``.
+``pix_clk`` periods (148.2 ns) while ``pix_clk`` runs, and both clocks must run at the release.
+``rst_n`` clears both domains at once. ``pix_rst_n`` is sampled on ``pix_clk`` through two flops for
+its assertion as well as its release, and resets nothing in the ``clk`` domain. ``req_ready`` stays
+low in the first cycle after ``rst_n`` ends and while the track table clears (1,040 ``clk`` cycles).
+``scan_en`` and ``test_mode`` must be held low in functional use. With ``test_mode`` high, the reset
+synchronizers are bypassed for scan test. The block has 16 scan chains (``scan_in[15:0]``,
+``scan_out[15:0]``); chain 15 runs on ``pix_clk``.
 
 Power
 -----
@@ -152,8 +154,10 @@ wires there on those layers.
 Conditions of use
 -----------------
 
-The frame buffer must replay the previous frame's pyramid on the schedule of the interface
-document (section Replay stream): row r of level L during sensor line 2^L r + D_L, with
-D = (20, 15, 4). A late replay makes tracks answer ``LATE``, an early one makes them answer
-``LATE`` for overwritten rows, and a missing row ``MISSING_ROW``. Requests may come in any order,
-and configuration requests wait for every earlier request to be answered.
+The frame buffer must replay the previous frame's pyramid on the schedule of the interface document
+(section Replay stream): row r of level L during sensor line 2^L r + D_L, with D = (20, 15, 4). A
+late replay makes tracks answer ``LATE``, an early one makes them answer ``LATE`` for overwritten
+rows, and a missing row ``MISSING_ROW``. Requests may come in any order, and a configuration word
+holds ``req_ready`` low until every earlier request has been answered. Sensor frames must start at
+least 500 ``pix_clk`` periods apart, so that the track table can retire the entries of passed
+frames.
