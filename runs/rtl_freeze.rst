@@ -1,8 +1,18 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 67ec3a6, the last commit that changed ``rtl/``. Later RTL changes need
-a reason from a report, a review or a failing test, and are recorded here.
+The RTL was frozen at commit 67ec3a6 with the outline. Later RTL changes need a reason from a
+report, a review or a failing test, and are recorded here and in the design review (section
+Changes after RTL freeze).
+
+Four faults of the function were mended after the freeze, each with a test that fails on the
+frozen RTL: answers at acceptance overwrote the other frame's table entry (C2), entries 16 frames
+old read as history (C3), a pixel reset reached core queues at any point of the clock period (C4),
+and P = 3 missed its iteration rate (C5). The layout was built again from the mended RTL, as
+layout J, with the outline below unchanged (``runs/layout_j.rst``). C5 changes only code that
+P = 3 elaborates, and the P = 2 netlist stays the same byte for byte.
+
+The first freeze record follows.
 
 No run of this round called for an RTL change. The routed layouts met setup and hold in the
 flow, the whole sign-off of commit 9977cb3 found no fault in the design's function or structure,
