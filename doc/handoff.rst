@@ -332,8 +332,8 @@ timing by up to 10 ps between its load points. The late arrival goes to the grou
 ``sdf_cond`` and the early one to those with it, since the writer keeps the early times there (146
 groups at each corner). The script stops the target (exit 1) on a timing group or table that it does
 not know, on a clock-to-output arc without a figure and on a figure without an arc. The checks and
-the clock pins' groups are kept as written. In the run of commit 2475629 the tables moved by these
-amounts (ns):
+the clock pins' groups are kept as written. In ``make handoff`` of commit e303521 on layout J the
+tables moved by these amounts (ns):
 
 .. list-table::
    :header-rows: 1
@@ -342,50 +342,59 @@ amounts (ns):
      - late clock-to-output
      - early clock-to-output
    * - slow
-     - +0.126 to +0.299
-     - -0.296 to -0.124
+     - +0.151 to +0.311
+     - -0.285 to -0.150
    * - typ
-     - +0.083 to +0.187
-     - -0.184 to -0.082
+     - +0.092 to +0.198
+     - -0.179 to -0.093
    * - fast
-     - +0.058 to +0.122
-     - -0.120 to -0.057
+     - +0.062 to +0.130
+     - -0.118 to -0.062
 
 Each arc moves by one figure over its whole table, taken at that point. A uniform derate scales the
 table instead, so away from that point the model falls short by 5 % of the table's own change. For
-``req_ready`` at the slow corner that is 5 ps at 94 fF and 66 ps at the table's end of 1.2 pF.
+``req_ready`` at the slow corner that is 5 ps at 94 fF and 66 ps at the table's end of 1.2 pF (on
+the layout of H8).
 
-``make handoff`` of commit 2475629 on the final layout (``9_eco.def`` of commit 640e1f5) kept every
-layout stage, took 6 min 15 s and passed the view check 55 of 55. ``model_ports.tcl`` gives these
-figures at the slow corner before the change (the views of commit 3844cab, in
-``build/handoff_underated``) and after it, in ns:
+That run kept every layout stage, took 6 min 19 s with the synthesis, and passed the view check 55
+of 55, the clock-to-output of every arc within 1 ps of the derated flat figure. ``model_ports.tcl``
+gives these figures of the layout J models, in ns:
 
 .. list-table::
    :header-rows: 1
 
    * - port
-     - late, before / after
-     - early, before / after
+     - corner
+     - late (setup)
+     - early (hold)
    * - ``req_ready``
-     - 3.450 / 3.623
-     - 3.314 / 3.147
+     - slow / typ / fast
+     - 4.645 / 2.912 / 1.928
+     - 3.969 / 2.466 / 1.644
    * - ``res_valid``
-     - 4.286 / 4.501
-     - 3.362 / 3.193
+     - slow
+     - 5.533
+     - 3.921
    * - ``res_data[0]``
-     - 4.927 / 5.174
-     - 3.302 / 3.137
+     - slow
+     - 6.049
+     - 3.558
    * - ``res_data[40]``
-     - 4.329 / 4.546
-     - 3.335 / 3.167
-   * - result outputs (56 timed)
-     - 4.225 to 5.228 / 4.436 to 5.489
-     - 3.232 to 3.439 / 3.070 to 3.266
-
-The setup and hold constraints of the inputs are the same before and after at every corner (at the
-slow corner ``req_valid`` 1.792 and 1.658, ``sen_data[0]`` -0.074 and 0.368, ``rpl_data[0]`` 0.298
-and 0.056 ns). At the typical corner ``req_ready`` reads 2.313 / 2.002 ns after the change, and at
-the fast one 1.579 / 1.363 ns.
+     - slow
+     - 5.636
+     - 3.771
+   * - ``req_valid``
+     - slow
+     - 1.562
+     - 1.836
+   * - ``sen_data[0]``
+     - slow
+     - 0.101
+     - 0.142
+   * - ``rpl_data[0]``
+     - slow
+     - 0.011
+     - 0.221
 
 The view check with the slow model as written put in place of the moved one failed as it should::
 
