@@ -396,13 +396,14 @@ gives these figures of the layout J models, in ns:
      - 0.011
      - 0.221
 
-The view check with the slow model as written put in place of the moved one failed as it should::
+The view check with the slow model as written put in place of the moved one fails as it should
+(layout J)::
 
     FAIL: rybnikon_trk_slow.lib gives the derated late figure of 146 arcs within 0.010 ns (worst
-          -0.294 ns, scan_out[14] rise 5.994 / 6.288 model / flat; up to 0.006 ns from flat timing
+          -0.311 ns, res_data[9] rise 6.352 / 6.663 model / flat; up to 0.010 ns from flat timing
           without the derates)
     FAIL: rybnikon_trk_slow.lib gives the derated early figure of 146 arcs within 0.010 ns (worst
-          +0.295 ns, scan_out[14] rise 5.912 / 5.617 model / flat; up to 0.002 ns from flat timing
+          +0.285 ns, scan_out[11] rise 5.707 / 5.422 model / flat; up to 0.003 ns from flat timing
           without the derates)
     53 passed, 2 failed
 
