@@ -62,25 +62,27 @@ and balance its own registers that talk to the block against the block's inserti
      - ``clk`` skew (ns)
      - ``pix_clk`` insertion (ns)
    * - slow, 1.08 V, 125 C
-     - 2.786
-     - 0.575
-     - 1.195
+     - 2.890
+     - 0.603
+     - 0.833
    * - typical
-     - 1.868
-     - 0.379
-     - 0.766
+     - 1.957
+     - 0.430
+     - 0.542
    * - fast, 1.32 V, -40 C
-     - 1.338
-     - 0.267
-     - 0.523
+     - 1.414
+     - 0.321
+     - 0.378
 
-These come from the project's clock script on the final layout (run H8), read on sign-off's own
+These come from the project's clock script on the final layout (layout J), read on sign-off's own
 extraction of each corner and without the constraints' 5 % derate, as sign-off's clock arrivals
-are (``make clock-check-signoff`` after the whole sign-off of commit 3844cab,
-``runs/signoff_h8.rst``). On each corner's hand-off SPEF the same script reads 2.791 / 0.559 ns at
-the slow corner, 1.833 / 0.373 ns at the typical and 1.289 / 0.262 ns at the fast one. Sign-off gives 2.512 ns as the mean register arrival at
-the slow corner. The port budgets below count from the mean register arrival, not from the pin, so
-the chip's timing of the ports does not depend on these figures.
+are (``make clock-check-signoff`` on the whole sign-off of commit e4c7120, ``runs/layout_j.rst``).
+The skew at the slow corner is 3 ps over the plan's 0.6 ns, between the clock pins of banks 7 and
+6 and the template slot registers. On each corner's hand-off SPEF the same script reads
+2.899 / 0.596 ns at the slow corner, 1.908 / 0.409 ns at the typical and 1.349 / 0.307 ns at the
+fast one. Sign-off gives 2.697 ns as the mean register arrival at the slow corner. The port budgets
+below count from the mean register arrival, not from the pin, so the chip's timing of the ports
+does not depend on these figures.
 
 Ports and budgets
 -----------------

@@ -311,6 +311,22 @@ router's count. Area is the flow's design area, macros included and fill left ou
      - 0
      - not read
      - `Whole sign-off of the final layout <signoff_h8.rst>`_: SIGNOFF FAIL, 29 passed; mutants failed (24 of 30), rtl passed every item but failed on its pending row; release 1.1
+   * - J: the flow of H8 on the RTL with the mends C2 to C5 (table answers, table scrub, pixel reset, P = 3 rate)
+     - cf17d40
+     - +0.125 / 0 (global route -0.066)
+     - +0.080
+     - 1,577 on 807, no edge short
+     - 0
+     - 6,273,949
+     - `Track table, pixel reset and P = 3 rate <layout_j.rst>`_
+   * - whole run (``make signoff``) of J, clean clone, beside other work
+     - e4c7120
+     - +0.102 / 0 (sign-off); +0.125 (flow)
+     - +0.086 (sign-off); +0.080 (flow)
+     - as cf17d40 (same DEF)
+     - 0
+     - 6,273,949
+     - `Track table, pixel reset and P = 3 rate <layout_j.rst>`_: SIGNOFF OPEN, 28 passed; rtl and mutants open (24 of 30); clock script 2.890 / 0.603 ns on sign-off's own parasitics, skew 3 ps over the limit
 
 A CI rehearsal of commit 4b9da8f in a fresh clone with an empty HOME ran ``make test`` with its
 eight steps in 29 min 30 s: 8 passed, 0 failed (mutants open under their pending row, 20 of 30),
@@ -329,6 +345,8 @@ ran the fix of commit bc4794b, which reached the clone before that step started,
 final DEF byte for byte as the flow had made it. One of commit 3315038, with the derated timing
 models, passed 8 of 8 in 35 min 46 s beside the release run of H8, and rebuilt the final DEF byte
 for byte (MD5 3aeff9f2...). One of commit 8764fdc, with the rtl row's new reason, passed 8 of 8
-in 26 min 25 s alone on the machine, with the same DEF.
+in 26 min 25 s alone on the machine, with the same DEF. One of commit 016c28e, with the RTL of
+layout J and the new ``throughput`` step, passed 9 of 9 in 39 min 50 s beside the whole sign-off of
+J, and rebuilt J's final DEF byte for byte (MD5 c174b429...).
 
 Area and cell counts of the routed layouts are in the whole sign-off record.
