@@ -29,7 +29,8 @@ the project's own scripts the clock script on sign-off's own extraction fails: t
 only code that P = 3 elaborates (the P = 2 netlist is the same byte for byte), the hand-off script
 and documents. The sign-off's front checks (lock, design, bench, coverage, mutants) were run again
 on commit 13f656f, and the hand-off views and the clock script on the same layout on 016c28e. The
-table gives each figure's run.
+table gives each figure's run. The previous layout, H8, built from the RTL before the mends, is
+recorded in `runs/signoff_h8.rst`.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -39,7 +40,7 @@ table gives each figure's run.
 | port budgets | 3.7 ns in, 4.2 ns out (north); 18.5 ns (west) | `sdc`, `constrained`, `clocks` pass (port skew 0.079 ns, clock slew 63 ps at the registers) | whole run, e4c7120 |
 | insertion delay, core skew (own script) | <= 3.0 ns, <= 0.6 ns | on sign-off's own extraction: slow 2.890 / **0.603** ns (**fails by 3 ps**, listed in `signoff/pending`), typical 1.957 / 0.430, fast 1.414 / 0.321; on the hand-off SPEF: slow 2.899 / 0.596 | `make clock-check-signoff` and `make clock-check`, layout J |
 | clock entry and trunk | southwest corner, trunk on Metal4 and Metal5 | pin at x = 35 um on the south edge, four trunk buffers along the south corridor and up the centre spine, then the H-tree, on a rule of double width and spacing | `doc/integration.rst` |
-| manufacturability rules (own script) | zero violations | trunk layers 0, padding 0, reserved tracks 0 (also none on the 62 reserved tracks that cross a macro in a gap of its own Metal4) | `make signoff`, e4c7120 |
+| manufacturability rules (own script) | zero violations | trunk layers **2** (3.05 um of Metal3 on one gate copy's trunk net, which the trunk ECO's three rounds left; listed in `signoff/pending`), padding 0, reserved tracks 0 (also none on the 62 reserved tracks that cross a macro in a gap of its own Metal4) | `make rule-check`, layout J |
 | static IR drop | 3 % a rail | 0.53 % on the worst rail, fed at 220 points a rail; power 182.5 mW on the dense run, 103.9 mW of it in the clock | whole run, e4c7120 |
 | DRC, LVS, antennas, router DRC | clean | `drc`, `lvs`, `antenna`, `routing` pass (kit's extra DRC rules and density left out); router 0 | whole run, e4c7120 |
 | electrical (slew, capacitance, fanout) | Liberty and SDC limits | `electrical` 19 of 19 | whole run, e4c7120 |
@@ -91,6 +92,10 @@ layout J but `rtl` and `mutants` in a whole run; CI through detailed routing wit
 dense bursts at both P.
 
 Open (in `signoff/pending` with their figures):
+- `rule-check`: the trunk ECO's three rounds left 3.05 um of Metal3 on the trunk net of one row
+  gate copy (59 pieces after routing, then 6, 3 and 2), against the rule that the clock trunk and
+  distribution stay on Metal4 and Metal5. A fourth round, or a move of that copy, is the next step,
+  and needs a whole sign-off of the changed layout.
 - `clock-check`: the core skew on sign-off's own extraction of layout J is 0.603 ns at the slow
   corner, 3 ps over the limit, between the clock pins of banks 7 and 6, which lead by design, and
   the template slot registers behind the row gate copies. On the hand-off SPEF it reads 0.596 ns.
@@ -166,10 +171,10 @@ pending list, the pictures and `runs/signoff.csv`.
 It needs the IHP SG13G2 kit in `$PDK_ROOT`, the tools listed in `tools/README.rst`, GNU patch, and
 the machine's `signoff` command, which is the project's sign-off. `make signoff` rebuilds to GDS and
 the hand-off views, applies the ECO patches, runs the whole sign-off of the ECO's configuration with
-`--record`, the clock script on the sign-off's own extraction, and then the project's other
-scripts. In the run of e4c7120, whose layout stages were already built, the sign-off command took
-2 h 51 min with four sign-off jobs beside other work, and the machine's memory in use peaked at
-29.4 GiB, on a machine with 47 GiB and no swap (alone on the machine, the run of 3844cab took 2 h
-34 min in all and peaked at 31.9 GiB). `make release` runs the release bars on the same build; it
-reads `runs/signoff.csv` and cannot write it. The release run of H8 took 2 h 2 min with four jobs. Build products go to `build/`, which may be a
-link to a cache folder.
+`--record`, the clock script on the sign-off's own extraction, and then the project's other scripts.
+In the run of e4c7120, whose layout stages were already built, the sign-off command took 2 h 51 min
+with four sign-off jobs beside other work, and the machine's memory in use peaked at 29.4 GiB, on a
+machine with 47 GiB and no swap (alone on the machine, the run of 3844cab took 2 h 34 min in all and
+peaked at 31.9 GiB). `make release` runs the release bars on the same build; it reads
+`runs/signoff.csv` and cannot write it. The release run of H8 took 2 h 2 min with four jobs. Build
+products go to `build/`, which may be a link to a cache folder.
