@@ -24,13 +24,13 @@ the regions of their registers; plan, Clocks, resets and test). The whole sign-o
 that is `signoff run signoff/rybnikon_trk_eco.toml --record`, every group, both modes, then the
 project's own scripts) of commit e4c7120, from a clean clone, ended **SIGNOFF OPEN: 28 checks
 passed; `rtl` and `mutants` open** under their rows in `signoff/pending` (`runs/layout_j.rst`). Of
-the project's own scripts the clock script on sign-off's own extraction fails: the core skew is
-0.603 ns at the slow corner against 0.6, listed in `signoff/pending` as well. Later commits change
-only code that P = 3 elaborates (the P = 2 netlist is the same byte for byte), the hand-off script
-and documents. The sign-off's front checks (lock, design, bench, coverage, mutants) were run again
-on commit 13f656f, and the hand-off views and the clock script on the same layout on 016c28e. The
-table gives each figure's run. The previous layout, H8, built from the RTL before the mends, is
-recorded in `runs/signoff_h8.rst`.
+the project's own scripts two fail, both listed in `signoff/pending` as well: the clock script on
+sign-off's own extraction (core skew 0.603 ns at the slow corner against 0.6) and the rule script
+(two pieces of Metal3 on one trunk net). Later commits change only code that P = 3 elaborates (the
+P = 2 netlist is the same byte for byte), the hand-off script and documents. The sign-off's front
+checks (lock, design, bench, coverage, mutants) were run again on commit 13f656f, and the hand-off
+views and the clock script on the same layout on 016c28e. The table gives each figure's run. The
+previous layout, H8, built from the RTL before the mends, is recorded in `runs/signoff_h8.rst`.
 
 | target | required | measured | run |
 |---|---|---|---|
