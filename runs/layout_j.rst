@@ -215,10 +215,16 @@ known. The mutant survivors are the same six changes as on H8 (0, 7, 8, 17, 23 a
 and the front checks of 13f656f, whose RTL adds the last P = 3 mends, gave the same 24 of 30 with
 the same survivors.
 
-Of the project's own scripts, ``make signoff`` passed @@OWN@@. The hand-off step failed in this run:
-one slow model arc missed the derated flat figure by 10.4 ps against the view check's 10 ps, which
-the change of ``scripts/derate_model.py`` in commit 643b2d0 mended (55 of 55 in ``make handoff`` of
-e303521 and 016c28e on the same layout).
+Of the eleven steps of ``make signoff``, seven passed: GDS, the sign-off step (whose verdict OPEN
+exits 0), the routed equivalence in its two steps, scan shift (16 chains of 26,752 flops), reset
+from X on the RTL and both netlists, and the route check. Four failed. The hand-off step and the
+clock script on its SPEF, which rebuilds the views first, failed on the view check: one slow model
+arc missed the derated flat figure by 10.4 ps against 10 ps, which the change of
+``scripts/derate_model.py`` in commit 643b2d0 mended (55 of 55 in ``make handoff`` of e303521 and
+016c28e on the same layout, and ``make clock-check`` of 016c28e then passed). The clock script on
+sign-off's own extraction and the rule script failed on the layout itself, as the next two sections
+give. The same own scripts, run again on 016c28e against this run's extraction, gave the same
+results.
 
 Clock insertion and skew
 ------------------------
@@ -232,6 +238,23 @@ the row gate copies (2.890 ns). A scripted ECO that delays the clocks of banks 6
 20 ps would bring the skew within the limit at the cost of some of their lead. It was not made,
 because the whole sign-off would have to judge the changed layout again, so the miss is listed in
 ``signoff/pending`` as the row ``clock-check``.
+
+Trunk layers
+------------
+
+The rule script counts wire of the clock trunk and distribution off Metal4 and Metal5, beyond short
+pin-access pieces. After routing it found 59 pieces, and the trunk ECO's three rounds brought them
+to 6, 3 and 2, which the flow keeps as the final layout::
+
+    FAIL clock_trunk_layers 2 (5738 trunk and 6082 leaf nets, 26763 sinks, 349647.42 um of trunk; ...)
+         _000725__copy_2_7_0: Metal3 segment (582.14 1090.64) (584.90 1090.84), 2.76 um
+         _000725__copy_2_7_0: Metal3 via (584.65 1090.63) (584.95 1090.85), 0.29 um
+    PASS padding 0
+    PASS reserved_tracks 0
+
+H8 ended at 0. A fourth round, or a move of the gate copy ``u_gate_copy_2_7_0`` that drives the net,
+is the next step. It was not made, for the same reason as the clock ECO, and the miss is listed in
+``signoff/pending`` as the row ``rule-check``.
 
 Hand-off views
 --------------
