@@ -347,6 +347,7 @@ models, passed 8 of 8 in 35 min 46 s beside the release run of H8, and rebuilt t
 for byte (MD5 3aeff9f2...). One of commit 8764fdc, with the rtl row's new reason, passed 8 of 8
 in 26 min 25 s alone on the machine, with the same DEF. One of commit 016c28e, with the RTL of
 layout J and the new ``throughput`` step, passed 9 of 9 in 39 min 50 s beside the whole sign-off of
-J, and rebuilt J's final DEF byte for byte (MD5 c174b429...).
+J, and rebuilt J's final DEF byte for byte (MD5 c174b429...). One of commit 527b5f5, with the
+final pending list and records, passed 9 of 9 in 45 min 51 s with the same DEF.
 
 Area and cell counts of the routed layouts are in the whole sign-off record.
