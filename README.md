@@ -166,7 +166,7 @@ equivalence of the synthesized and the routed netlist, and ends on a count of pa
 steps. A rehearsal of commit 016c28e in a fresh clone with an empty HOME passed all nine steps in
 39 min 50 s beside the whole sign-off of layout J (mutants open under their row, 24 of 30) and
 rebuilt layout J's final DEF byte for byte. One of commit 527b5f5, with the final pending list and
-records, passed 9 of 9 in 45 min 51 s, alone on the machine for its last 20 minutes, with the same
+records, passed 9 of 9 in 45 min 51 s, alone on the machine after its first 8 minutes, with the same
 DEF; the commits after it change only the README and the run table.
 
 It needs the IHP SG13G2 kit in `$PDK_ROOT`, the tools listed in `tools/README.rst`, GNU patch, and
