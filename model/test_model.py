@@ -406,6 +406,16 @@ def test_short_lines():
     assert run.is_long(502) and not run.is_long(501)
 
 
+def test_brief_frames():
+    import gen_cases
+    run = gen_cases.Run("timeline", trk_image.scene_parameters(1, 2), frames=3,
+                        brief={0: (100, 200, 500), 1: (0, 150, 500)})
+    assert [run.frame_start(k) for k in range(3)] == [100, 600, 1100]
+    assert run.when(610) == (1, 0, 10)
+    assert run.clock(1, 300) == run.clock(2, 0)
+    assert run.clock(2, 1) == 1100 + gen_cases.LONG_LINE
+
+
 def test_generated_cases():
     import gen_cases
     for builder in gen_cases.BUILDERS:

@@ -13,6 +13,7 @@ module rybnikon_trk_tb #(
   localparam int HEADER_WORDS = 16;
   localparam int MAX_EVENTS = 4096;
   localparam int MAX_EXPECTATIONS = 4096;
+  localparam int MAX_FRAMES = 256;
   localparam logic [63:0] MAGIC = 64'h5259_424E_494B_4F4E;
   localparam longint WATCHDOG_CYCLES = 200000;
   localparam longint DRAIN_CYCLES = 1000;
@@ -128,6 +129,10 @@ module rybnikon_trk_tb #(
   int long_count = 0;
   int long_first [MAX_LONG_RANGES];
   int long_last [MAX_LONG_RANGES];
+  bit brief [MAX_FRAMES];
+  int brief_pixels [MAX_FRAMES];
+  int brief_lead [MAX_FRAMES];
+  int brief_spacing [MAX_FRAMES];
   longint line_starts [];
   int ready_prob = 255;
   int unsigned ready_state = 32'h1;
@@ -220,11 +225,20 @@ module rybnikon_trk_tb #(
     return 1'b0;
   endfunction
 
+  // A brief frame takes its whole length in line 0, and its other lines take no time.
+  function automatic longint line_length(int absolute);
+    int frame;
+    frame = absolute / frame_lines;
+    if (frame < MAX_FRAMES && brief[frame])
+      return (absolute % frame_lines == 0) ? longint'(brief_lead[frame] + brief_spacing[frame]) : 0;
+    return longint'(is_long(absolute) ? line_clocks : short_clocks);
+  endfunction
+
   function automatic void make_line_starts();
     line_starts = new[(frames + 2) * frame_lines + 1];
     line_starts[0] = 0;
     for (int line = 1; line < line_starts.size(); line++)
-      line_starts[line] = line_starts[line - 1] + longint'(is_long(line - 1) ? line_clocks : short_clocks);
+      line_starts[line] = line_starts[line - 1] + line_length(line - 1);
   endfunction
 
   function automatic longint line_start(int frame, int line);
@@ -248,6 +262,7 @@ module rybnikon_trk_tb #(
     string stim_path;
     string expect_path;
     int handle;
+    int frame;
     logic [63:0] event_word;
     logic [7:0] op;
 
@@ -313,8 +328,23 @@ module rybnikon_trk_tb #(
       long_last[i] = int'(stim[9 + i][31:16]);
       if (long_last[i] < long_first[i]) return bad_case($sformatf("long range %0d is empty", i));
     end
-    make_line_starts();
     if (event_count > MAX_EVENTS) return bad_case($sformatf("%0d events, at most %0d", event_count, MAX_EVENTS));
+
+    // Brief frames set the line lengths, so they are read before any event time
+    for (int i = 0; i < event_count; i++) begin
+      event_word = stim[HEADER_WORDS + 2 * i];
+      if (event_word[63:56] != 8'd7) continue;
+      frame = int'(event_word[55:48]);
+      if (frame >= frames) return bad_case($sformatf("brief frame %0d beyond the %0d frames", frame, frames));
+      brief[frame] = 1'b1;
+      brief_pixels[frame] = int'(stim[HEADER_WORDS + 2 * i + 1][15:0]);
+      brief_lead[frame] = int'(stim[HEADER_WORDS + 2 * i + 1][31:16]);
+      brief_spacing[frame] = int'(stim[HEADER_WORDS + 2 * i + 1][47:32]);
+      if (brief_pixels[frame] < 1 || brief_pixels[frame] >= WIDTH || brief_pixels[frame] + 8 >= brief_spacing[frame])
+        return bad_case($sformatf("brief frame %0d has %0d pixels in %0d clocks", frame, brief_pixels[frame],
+                                  brief_spacing[frame]));
+    end
+    make_line_starts();
     if (expect_count > MAX_EXPECTATIONS)
       return bad_case($sformatf("%0d expectations, at most %0d", expect_count, MAX_EXPECTATIONS));
 
@@ -345,6 +375,7 @@ module rybnikon_trk_tb #(
           hold_length[hold_count] = longint'(stim[HEADER_WORDS + 2 * i + 1][15:0]);
           hold_count++;
         end
+        8'd7: ;
         default: return bad_case($sformatf("event %0d has unknown op %0d", i, op));
       endcase
     end
@@ -405,11 +436,33 @@ module rybnikon_trk_tb #(
     else #(change_ps - now_ps());
   endtask
 
+  // A brief frame is one line of its own pixel count, with sen_fval around it.
+  task automatic drive_brief(int frame);
+    longint start;
+    start = line_start(frame, 0) + longint'(brief_lead[frame]);
+    pixel_at(start - 4);
+    sen_fval = 1'b1;
+    for (int x = 0; x < brief_pixels[frame]; x++) begin
+      pixel_at(start + longint'(x));
+      sen_lval = 1'b1;
+      sen_data = 8'(pixel(scene, frame, x, 0));
+    end
+    pixel_at(start + longint'(brief_pixels[frame]));
+    sen_lval = 1'b0;
+    sen_data = '0;
+    pixel_at(start + longint'(brief_pixels[frame] + 4));
+    sen_fval = 1'b0;
+  endtask
+
   task automatic drive_sensor();
     longint start;
     bit full;
     int count;
     for (int frame = 0; frame < frames; frame++) begin
+      if (brief[frame]) begin
+        drive_brief(frame);
+        continue;
+      end
       for (int line = 0; line < HEIGHT; line++) begin
         start = line_start(frame, line);
         full = line >= full_first && line <= full_last && is_long(frame * frame_lines + line)
@@ -484,6 +537,7 @@ module rybnikon_trk_tb #(
     int junk_header [3];
     scene_pyramid previous;
     for (int frame = 0; frame < frames; frame++) begin
+      if (brief[frame]) continue;
       previous = new(scene, frame - 1);
 
       // A burst that starts before rpl_fval rises is not part of the replay frame. Its beats
