@@ -1240,9 +1240,88 @@ def build_frames():
     return run, check
 
 
+def build_close_frames():
+    # Sensor frames 0 to 21 are brief, with their first pixels the interface's 500 clocks
+    # apart, and frame 22 carries the number 6 again with full rows. Before frame 0, 464
+    # tracks start for frame 5 and ask for frame 6, so they all wait, and frame 7 must answer
+    # every one LATE. None may run on the rows of frame 22.
+    waiting_frame = 6
+    later = waiting_frame + 16
+    rows, columns = 16, 29
+    requests = 2 * rows * columns
+    # The block takes a request about every 10 core cycles while scan steps take turns with
+    # them, so we allow four pixel clocks for each one before frame 0.
+    request_clocks = 4
+    lead = TABLE_CLEAR + request_clocks * requests
+    brief = {k: (lead if k == 0 else 0, 100 + 300 * k // (later - 1), MIN_FRAME_SPACING)
+             for k in range(later)}
+    run = Run("close_frames", scene_for("close_frames", 19, 14), frames=later + 1, brief=brief)
+    rng = random.Random("close_frames")
+    waiting = track_group(rng, run, 0, [(x, TOP_ROW + 64 * row + rng.randint(0, 40))
+                                        for row in range(rows)
+                                        for x in spread(2000, 37000, columns)])
+    control = track_group(rng, run, 496, [(x, TOP_ROW + 64 * row + rng.randint(0, 40))
+                                          for row, x in enumerate(spread(2500, 36500, rows))])
+    waiting_ids = {track_id for track_id, _, _ in waiting}
+    run.full = needed_lines([(u, v) for _, u, v in waiting + control])
+
+    # Frame 22 keeps long lines up to the last row that a waiting track may read, and the run
+    # goes on past it, so that a track run there is seen.
+    last = 0
+    for _, u, v in waiting:
+        for level in range(3):
+            _, hi = model.row_range((u[1] + v[1]) >> 1, level)
+            last = max(last, sensor_line(level, hi), replay_line(level, hi))
+    base = later * run.frame_lines
+    run.keep_long = [(base, base + last + 1 + RELEASE_TAIL)]
+    run.end_after = (later, last + 1 + RELEASE_TAIL)
+
+    start_tracks(run, (0, 0, 0), waiting, frame=waiting_frame - 1)
+    request_tracks(run, (0, 0, 0), waiting, frame=waiting_frame)
+    start_tracks(run, (later - 1, 0, 100), control, frame=waiting_frame - 1)
+    request_tracks(run, (later - 1, 0, 100), control, frame=waiting_frame)
+
+    def check(expectations, traces):
+        starts = [run.frame_start(k) for k in range(run.frames)]
+        require(run, all(starts[k + 1] - starts[k] == MIN_FRAME_SPACING for k in range(later)),
+                "frames 0 to %d must start %d clocks apart" % (later, MIN_FRAME_SPACING))
+        require(run, later % 16 == waiting_frame and later not in run.brief,
+                "frame %d must be a full frame numbered %d" % (later, waiting_frame))
+        jobs = [job for job in run.scheduled if job["id"] in waiting_ids]
+        require(run, len(jobs) == len(waiting) >= 400
+                and all(job["tb"] == waiting_frame for job in jobs),
+                "at least 400 tracks must wait for frame %d" % waiting_frame)
+        require(run, TABLE_CLEAR + request_clocks * requests <= starts[0]
+                and max(job["accepted"] for job in jobs) < starts[0],
+                "every waiting track must be taken before frame 0")
+        late = [item for item in expectations if item["kind"] == "late at frame start"]
+        require(run, len(late) == len(jobs)
+                and all(item["clock"] == starts[waiting_frame + 1]
+                        and fields(item)["status"] == model.LATE
+                        and fields(item)["frame"] == waiting_frame for item in late),
+                "every waiting track must be LATE when frame %d starts" % (waiting_frame + 1))
+        states = band_states(run)
+        verdicts = [judge(run, states, later, job["c"]) for job in jobs]
+        require(run, all(verdict[0] == "run" for verdict in verdicts),
+                "frame %d must hold every row of every waiting track" % later)
+        ready = max(verdict[1] for verdict in verdicts)
+        require(run, ready + RELEASE_TAIL * run.line_clocks <= run.clock(*run.end_after),
+                "the run must go on past the rows of frame %d" % later)
+        items = tracked(expectations)
+        require(run, len(items) == len(control)
+                and all(item["job"]["tb"] == later and fields(item)["status"] == model.OK
+                        for item in items),
+                "the %d tracks of frame %d must be OK" % (len(control), later))
+        return ("%d tracks LATE at frame %d, %d OK in frame %d on rows from line %d, frames %d "
+                "clocks apart, worst error %d/64" % (
+                    len(late), waiting_frame + 1, len(items), later, run.when(ready)[1],
+                    MIN_FRAME_SPACING, converged(run, items)))
+    return run, check
+
+
 BUILDERS = (build_dense, build_converge, build_statuses, build_withheld, build_bottom,
             build_level2, build_offsets, build_backpressure, build_reset_core,
-            build_reset_pixel, build_reset_sweep, build_frames)
+            build_reset_pixel, build_reset_sweep, build_frames, build_close_frames)
 
 
 def long_ranges(run, expectations):
