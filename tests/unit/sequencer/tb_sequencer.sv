@@ -1099,6 +1099,71 @@ module tb_sequencer;
         expect_no_more_results(200);
     endtask
 
+    // Every track waits for one frame while frames start at the closest spacing
+    task automatic test_close_frames();
+        int frame5_at;
+        int frame20_at = 0;
+        int in_time = 0;
+        int after = 0;
+        int other = 0;
+        int last_at = 0;
+        start_block();
+        set_frame(3);
+        for (int k = 0; k < 512; k++) begin
+            send_new(k, 3, 1000 + 64 * (k % 32), 2000 + 64 * (k / 32));
+        end
+        repeat (50) @(negedge clk);
+        check_int("new tracks answered", results.size(), 512);
+        results.delete();
+        row_limit = 0;
+        for (int k = 0; k < 512; k++) begin
+            send_track(k, 4, 1010 + 64 * (k % 32), 2010 + 64 * (k / 32));
+        end
+        repeat (200) @(negedge clk);
+        check_int("tracks for frame 4 wait", results.size(), 0);
+
+        // 2,000 cycles are 500 pixel clocks at the fastest pixel clock. The rows of frame 4
+        // never complete, but every query from frame 5 on finds its rows, so a track still
+        // waiting when frame 20 carries the number 4 again would run.
+        frame_gap = 2000;
+        set_frame(4);
+        set_frame(5);
+        frame5_at = frame_changed_at;
+        row_limit = 65535;
+        for (int frame = 6; frame <= 24; frame++) begin
+            set_frame(frame % 16);
+            if (frame == 20) begin
+                frame20_at = frame_changed_at;
+            end
+        end
+        repeat (2000) @(negedge clk);
+
+        foreach (results[k]) begin
+            if (results[k].data[51:48] == 4'(LATE) && results[k].data[47:44] == 4'd4 && results[k].data[57:52] == 0) begin
+                if (results[k].at < frame20_at) begin
+                    in_time++;
+                    last_at = (results[k].at > last_at) ? results[k].at : last_at;
+                end else begin
+                    after++;
+                end
+            end else begin
+                other++;
+                if (other <= 10) begin
+                    fail($sformatf("track %0d: status %0d frame %0d iterations %0d", results[k].data[40:32], results[k].data[51:48], results[k].data[47:44], results[k].data[57:52]));
+                end
+            end
+        end
+        results.delete();
+        $display("LATE before frame 20: %0d, the last %0d cycles after frame 5 started; LATE later: %0d; other results: %0d; jobs: %0d",
+                 in_time, last_at - frame5_at, after, other, jobs.size());
+        arm_break();
+        check_int("tracks answered LATE before frame 20", in_time, 512);
+        check_int("tracks answered LATE from frame 20 on", after, 0);
+        check_int("other results", other, 0);
+        check_int("tracks issued as jobs", jobs.size(), 0);
+        expect_no_more_results(200);
+    endtask
+
     // Scrub reads seen at the table port while the executor is idle
     int scrub_seen_at = -1;
 
@@ -1300,6 +1365,7 @@ module tb_sequencer;
             "absence":      test_absence();
             "scrub_race":   test_scrub_race();
             "urgency":      test_urgency();
+            "close_frames": test_close_frames();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
         if (break_armed) begin
