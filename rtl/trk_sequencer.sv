@@ -2,7 +2,8 @@
 // result queue: the sweep after reset, a request, a scan step on the next waiting
 // track (both table words of its ID, then the band writer's verdict), or the end of
 // a track. After every frame start a scrub pass empties the tracked entries whose
-// frame number has died, using the port's idle cycles. Slots pass their jobs to the
+// frame number has died and answers LATE the waiting tracks whose frame has passed,
+// using the port's idle cycles. Slots pass their jobs to the
 // engine on their own, and the engine's answers go through a short pipeline with the
 // rejection test.
 module trk_sequencer #(
@@ -92,7 +93,8 @@ module trk_sequencer #(
     localparam int SWEEP_CYCLES = 1037;
 
     typedef struct packed {
-        logic [9:0]  zero;
+        logic [8:0]  zero;
+        logic        late;
         logic [15:0] c;
         logic [1:0]  state;
         logic [3:0]  frame;
@@ -369,8 +371,8 @@ module trk_sequencer #(
         end
         scan_entry_ok = (scan_waiting_entry.state == TT_WAITING);
         scan_distance = scan_waiting_entry.frame - newest_frame;
-        scan_passed   = scan_distance[3];
-        scan_current  = (scan_distance == 4'd0);
+        scan_passed   = scan_distance[3] || scan_waiting_entry.late;
+        scan_current  = (scan_distance == 4'd0) && !scan_waiting_entry.late;
     end
 
     // Finishing slot. Its fields are registered while the re-check is out, so
@@ -433,7 +435,11 @@ module trk_sequencer #(
     // pass runs, queues one more and makes the running one urgent, which holds new
     // requests and scans until it ends. One word is in flight at a time: its read
     // goes out in a free idle cycle, the word is judged three cycles later from
-    // table_word, and a dead tracked entry is written empty in a later free cycle.
+    // table_word, and in a later free cycle a dead tracked entry is written empty.
+    // A track still waiting for a passed frame is answered LATE there as the scan
+    // would, since urgent passes hold the scan and its 4-bit frame number would
+    // otherwise come round to read as a frame to come. With the result queue full
+    // the entry is only marked late, for the scan or a later pass to answer.
     // The scrub only starts a read in idle, where no parse or scan still waits for
     // table_word, and its word is judged before any later read can land there.
     //
@@ -462,6 +468,12 @@ module trk_sequencer #(
     logic       scrub_write;
     logic       scrub_word_done;
     logic       scrub_dead;
+    logic [3:0] scrub_distance;
+    logic       scrub_passed;
+    logic       scrub_running;
+    logic       scrub_change;
+    logic       scrub_waiting;
+    entry_t     scrub_entry;
 
     assign frame_start = (newest_frame != scrub_newest);
 
@@ -474,8 +486,20 @@ module trk_sequencer #(
     assign scrub_write = scrub_free && !tt_wen && !scrub_hazard && (scrub_step == SC_WRITE);
     assign scrub_claim = scrub_active && (scrub_step != SC_FLIGHT) && (scrub_step != SC_LAND) && !scrub_read;
 
+    always_comb begin
+        scrub_running = 1'b0;
+        for (int k = 0; k < CONTEXTS; k++) begin
+            if (slot_state[k] != SL_FREE && slot_id[k] == scrub_address[9:1]) begin
+                scrub_running = 1'b1;
+            end
+        end
+    end
+
+    assign scrub_distance  = table_entry.frame - newest_frame;
     assign scrub_dead      = (table_entry.state == TT_TRACKED) && frame_dead(table_entry.frame, newest_frame);
-    assign scrub_word_done = ((scrub_step == SC_CHECK) && !scrub_dead) ||
+    assign scrub_passed    = (table_entry.state == TT_WAITING) && (scrub_distance[3] || table_entry.late) && !scrub_running;
+    assign scrub_change    = scrub_dead || scrub_passed;
+    assign scrub_word_done = ((scrub_step == SC_CHECK) && !scrub_change) ||
                              ((scrub_step == SC_WRITE) && (scrub_hazard || scrub_write));
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -487,6 +511,8 @@ module trk_sequencer #(
             scrub_address <= '0;
             scrub_step    <= SC_READ;
             scrub_hazard  <= 1'b0;
+            scrub_entry   <= '0;
+            scrub_waiting <= 1'b0;
         end else begin
             scrub_newest <= newest_frame;
 
@@ -495,10 +521,17 @@ module trk_sequencer #(
                 SC_READ:   if (scrub_read) scrub_step <= SC_FLIGHT;
                 SC_FLIGHT: scrub_step <= SC_LAND;
                 SC_LAND:   scrub_step <= SC_CHECK;
-                SC_CHECK:  scrub_step <= scrub_dead ? SC_WRITE : SC_READ;
+                SC_CHECK:  scrub_step <= scrub_change ? SC_WRITE : SC_READ;
                 SC_WRITE:  if (scrub_word_done) scrub_step <= SC_READ;
                 default:   scrub_step <= SC_READ;
             endcase
+
+            // Word to write back
+            if (scrub_step == SC_CHECK) begin
+                scrub_entry      <= table_entry;
+                scrub_entry.late <= 1'b1;
+                scrub_waiting    <= scrub_passed;
+            end
 
             // Any other write to the word between its read and the scrub's write
             // holds a fresh entry, so the scrub's write is dropped
@@ -554,6 +587,22 @@ module trk_sequencer #(
         write_entry   = '0;
         case (state)
             S_IDLE: begin
+                if (scrub_waiting && queue_space) begin
+                    write_entry.x     = scrub_entry.x;
+                    write_entry.y     = scrub_entry.y;
+                    write_entry.frame = scrub_entry.frame;
+                    write_entry.state = TT_LOST;
+                    push_entry.x      = scrub_entry.x;
+                    push_entry.y      = scrub_entry.y;
+                    push_entry.id     = scrub_address[9:1];
+                    push_entry.frame  = scrub_entry.frame;
+                    push_entry.status = ST_LATE;
+                    push              = scrub_write;
+                    wait_clear        = scrub_write;
+                    wait_clear_id     = scrub_address[9:1];
+                end else if (scrub_waiting) begin
+                    write_entry = scrub_entry;
+                end
                 if (!take_request && !can_finish && !can_apply && take_scan) begin
                     pointer_load  = 1'b1;
                     pointer_value = candidate_id + 9'd1;
