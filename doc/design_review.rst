@@ -207,7 +207,7 @@ Changes after RTL freeze
 
 The RTL was frozen at commit 67ec3a6 with the outline. Each later change has a row here with its
 reason and keeps the outline. C1 keeps the function and is carried as a patch in ``eco/`` that
-``make eco-rtl`` applies to a copy of the RTL. C2 to C5 mend faults of the function, change
+``make eco-rtl`` applies to a copy of the RTL. C2 to C6 mend faults of the function, change
 ``rtl/`` itself, and the layout is built again from them.
 
 .. list-table::
@@ -267,3 +267,15 @@ reason and keeps the outline. C1 keeps the function and is carried as a patch in
        stays on a track whose bands are only settling (plan, Pipeline and throughput). The P = 2
        netlist is unchanged
      - ``make throughput`` (dense bursts at P = 2 and P = 3, fails at 3.26 on the old RTL)
+   * - C6
+     - a waiting entry kept only its 4-bit frame number, and the scan judged it by the distance to
+       the newest frame. With frames 500 ``pix_clk`` periods apart the scrub's urgent passes hold
+       the scan most of the time, so a round over 400 or more waiting tracks spanned more than
+       eight frames, and a track that the scan had not reached by frame f + 9 read as waiting for a
+       frame to come and ran on the rows of frame f + 16
+     - high
+     - the scrub answers ``LATE`` each track that still waits for a passed frame and does not run,
+       or, with the result queue full, marks its entry late for the scan. The scrub's deadline
+       for such an entry is one frame longer than for a dead tracked entry, so the 500-period
+       limit covers both (plan, Track table)
+     - bench run ``close_frames``; sequencer unit test ``close_frames``

@@ -486,7 +486,9 @@ Track table
      - state: 0 empty, 1 waiting, 2 tracked, 3 lost
    * - 53:38
      - midpoint row c, while waiting
-   * - 63:54
+   * - 54
+     - late: a waiting entry whose frame has passed, set by the scrub
+   * - 63:55
      - zero
 
 After the core reset the sequencer writes every word empty (1,024 cycles and a few of pipeline),
@@ -503,16 +505,23 @@ A 4-bit frame number repeats every 16 frames, so entries must not outlive their 
 frame F, a tracked entry is only written with a frame number n for which (n − F) mod 16 is 15 or 0
 to 7, and n is dead once that distance is 8 to 14. A new track for a frame 8 to 14 behind, or a
 track that ends after its frame has died, writes its word lost. After every frame start a scrub pass
-reads all 1,024 words in the sequencer's idle cycles, one word at a time, and writes empty each
-tracked entry whose number is dead. Waiting entries are left to the scan, and a scrub write is
-dropped if another write reaches the word after the scrub's read. A frame start during a pass queues
-one more pass and makes the running one urgent, which holds new requests and scans until it ends. An
-urgent pass takes at most 5,200 cycles. An entry of frame g dies at frame g + 2, and the scrub must
-see it before frame g + 9, from which its number reads as a frame to come. The worst case is a pass
-that is running when the entry dies: it turns urgent and ends within 5,200 cycles, and the next
-pass, urgent from the first frame start after it begins, must end before frame g + 9. That holds
-when frames start at least a third of 5,200 cycles apart, 1,734 cycles or 434 ``pix_clk`` periods,
-which the interface rounds up to 500 ``pix_clk`` periods. Standard frames start 450,450 periods
+reads all 1,024 words in the sequencer's idle cycles, one word at a time. It writes empty each
+tracked entry whose number is dead. A track whose entry is still waiting for a passed frame
+(distance 8 to 15) and which is not running is answered ``LATE`` by the scrub, as the scan would
+answer it, and its entry is written lost. If the result queue is full at that point, the entry is
+only written back with its late bit set, and the scan or a later pass answers it, so it never reads
+as waiting for a frame to come. The scan alone does not suffice: at the closest frame spacing urgent
+passes hold it most of the time, and a round of it over 400 waiting tracks then spans more than
+eight frames. A scrub write is dropped if another write reaches the word after the scrub's read. A
+frame start during a pass queues one more pass and makes the running one urgent, which holds new
+requests and scans until it ends. An urgent pass takes at most 5,200 cycles, with or without its
+writes. An entry of frame g dies at frame g + 2, and the scrub must see it before frame
+g + 9, from which its number reads as a frame to come. A waiting entry of frame g passes at frame
+g + 1 and must be answered or marked before the same frame g + 9, a window one frame longer. The worst case is
+a pass that is running when the entry dies: it turns urgent and ends within 5,200 cycles, and the
+next pass, urgent from the first frame start after it begins, must end before frame g + 9. That
+holds when frames start at least a third of 5,200 cycles apart, 1,734 cycles or 434 ``pix_clk``
+periods, which the interface rounds up to 500 ``pix_clk`` periods. Standard frames start 450,450 periods
 apart.
 
 Eligibility

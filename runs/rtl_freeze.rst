@@ -5,12 +5,13 @@ The RTL was frozen at commit 67ec3a6 with the outline. Later RTL changes need a 
 report, a review or a failing test, and are recorded here and in the design review (section
 Changes after RTL freeze).
 
-Four faults of the function were mended after the freeze, each with a test that fails on the
-frozen RTL: answers at acceptance overwrote the other frame's table entry (C2), entries 16 frames
-old read as history (C3), a pixel reset reached core queues at any point of the clock period (C4),
-and P = 3 missed its iteration rate (C5). The layout was built again from the mended RTL, as
-layout J, with the outline below unchanged (``runs/layout_j.rst``). C5 changes only code that
-P = 3 elaborates, and the P = 2 netlist stays the same byte for byte.
+Five faults of the function were mended after the freeze, each with a test that fails on the RTL
+before its mend: answers at acceptance overwrote the other frame's table entry (C2), entries 16
+frames old read as history (C3), a pixel reset reached core queues at any point of the clock period
+(C4), P = 3 missed its iteration rate (C5), and at the closest frame spacing a waiting track that
+the scan reached late read as one for a frame to come (C6). C5 changes only code that P = 3
+elaborates. The layout was built again from the mended RTL, with the outline below unchanged:
+layout J after C2 to C5 (``runs/layout_j.rst``), layout K after C6 (``runs/layout_k.rst``).
 
 The first freeze record follows.
 
