@@ -1158,7 +1158,30 @@ def build_reset_sweep():
 
 
 def build_frames():
-    run = Run("frames", scene_for("frames", 33, -9), frames=3)
+    # Sensor frames 0 to 21 are brief, with their first pixels the interface's 500 clocks
+    # apart, and frames 22 to 24 are full. Before frame 0, 464 tracks start for frame 5 and ask
+    # for frame 6, so they all wait, and frame 7 must answer every one LATE. Frame 22 carries
+    # the number 6 again and holds every row that they read, so none of them may run there.
+    # Frames 22 to 24 then carry the frame tracks. Below, their frames and the frames they
+    # ask for are counted from 0 at frame 22, and number() gives the 4-bit number.
+    waiting_frame = 6
+    first = waiting_frame + 16
+    rows, columns = 16, 29
+    requests = 2 * rows * columns
+    # The block takes a request about every 10 core cycles while scan steps take turns with
+    # them, so we allow four pixel clocks for each one before frame 0.
+    request_clocks = 4
+    lead = TABLE_CLEAR + request_clocks * requests
+    brief = {k: (lead if k == 0 else 0, 100 + 300 * k // (first - 1), MIN_FRAME_SPACING)
+             for k in range(first)}
+    run = Run("frames", scene_for("frames", 33, -9), frames=first + 3, brief=brief)
+
+    def number(frame):
+        return (first + frame) % 16
+
+    def at(frame, line, offset=0):
+        return (first + frame, line, offset)
+
     rng = random.Random("frames")
     carried = track_group(rng, run, 0, [(x, TOP_ROW + rng.randint(0, 63))
                                         for x in spread(2500, 36500, 8)])
@@ -1169,12 +1192,38 @@ def build_frames():
     # parity of the frame last tracked, and the track must go on from that frame.
     stray_rng = random.Random("frames strays")
     strays = track_group(stray_rng, run, 178, [(x, TOP_ROW + 32) for x in (11000, 29000)])
-    run.full = needed_lines([(u, v) for _, u, v in carried + fresh + strays])
+    frame_ids = {track_id for track_id, _, _ in carried + fresh + strays} | {30}
+
+    # The waiting tracks take the IDs that the frame tracks leave free, below the 16 that
+    # end OK in frame 22 on the rows that the waiting ones read.
+    close_rng = random.Random("close_frames")
+    positions = [(x, TOP_ROW + 16 * row + close_rng.randint(0, 40))
+                 for row in range(rows) for x in spread(2000, 37000, columns)]
+    spare = [track_id for track_id in range(512 - rows) if track_id not in frame_ids]
+    waiting = [(track_id, u, predicted(close_rng, run, u, 6))
+               for track_id, u in zip(spare, positions)]
+    control = track_group(close_rng, run, 512 - rows,
+                          [(x, TOP_ROW + 16 * row + close_rng.randint(0, 40))
+                           for row, x in enumerate(spread(2500, 36500, rows))])
+    waiting_ids = {track_id for track_id, _, _ in waiting}
+    control_ids = {track_id for track_id, _, _ in control}
+    run.full = needed_lines([(u, v) for _, u, v in carried + fresh + strays + waiting + control])
+
+    # Frame 22 keeps long lines up to the last row that a waiting track may read, and the run
+    # goes on past it, so that a track run there is seen.
+    last = 0
+    for _, u, v in waiting:
+        for level in range(3):
+            _, hi = model.row_range((u[1] + v[1]) >> 1, level)
+            last = max(last, sensor_line(level, hi), replay_line(level, hi))
+    base = first * run.frame_lines
+    run.keep_long = [(base, base + last + 1 + RELEASE_TAIL)]
+    run.end_after = (first, last + 1 + RELEASE_TAIL)
 
     # Frame 0 results seed the predictions for frame 1, and frame 1 results those for frame 2.
     config = model.normalized_config({"limit": 3, "threshold": 0, "rejection": 128,
                                       "texture": 30000})
-    pyramids = [scene_pyramid(run.scene, k) for k in (-1, 0, 1)]
+    pyramids = [scene_pyramid(run.scene, first + k) for k in (-1, 0, 1)]
     second = []
     third = []
     for track_id, u, v in carried + strays:
@@ -1188,105 +1237,35 @@ def build_frames():
             third.append((track_id, w, predicted(stray_rng, run, w, 6)))
     second += fresh
 
-    word = model.request_word
-    start_tracks(run, (0, 0, 0), carried + strays)
-    request_tracks(run, (0, 0, 0), carried + strays)
-    start_tracks(run, (0, 0, 0), fresh, frame=0)
-    run.request((0, 60, 0), model.configuration_word(limit=3, threshold=0, rejection=128,
-                                                     texture=30000))
-    run.request((0, 61, 0), word(model.TRACK, 11000, 2000, 178, 14))
-    run.request((0, 61, 0), word(model.TRACK, 29000, 2000, 179, 2))
-    request_tracks(run, (0, 61, 0), second, frame=1)
-    run.request((1, 60, 0), word(model.TRACK, 9000, 1100, 30, 0))
-    # The same configuration again, so that the strays wait until frame 1 has ended.
-    run.request((1, 60, 0), model.configuration_word(limit=3, threshold=0, rejection=128,
-                                                     texture=30000))
-    run.request((1, 61, 0), word(model.TRACK, 9000, 1500, 2, 3))
-    run.request((1, 61, 0), word(model.TRACK, 20000, 1500, 5, 15))
-    request_tracks(run, (1, 61, 0), third, frame=2)
-
-    def check(expectations, traces):
-        items = tracked(expectations)
-        by_frame = {frame: [item for item in items if item["job"]["frame"] == frame]
-                    for frame in range(3)}
-        answers = [(fields(item)["id"], fields(item)["frame"], fields(item)["status"])
-                   for item in sorted(expectations, key=lambda item: item["clock"])
-                   if fields(item)["id"] in (2, 5, 178, 179)
-                   and fields(item)["status"] != model.NEW_TRACK]
-        for track_id, stray, status, frame in ((178, 14, model.LATE, 1),
-                                               (179, 2, model.NO_HISTORY, 1),
-                                               (2, 3, model.NO_HISTORY, 2),
-                                               (5, 15, model.LATE, 2)):
-            require(run, [answer for answer in answers if answer[0] == track_id][-3:] ==
-                    [(track_id, frame - 1, model.OK), (track_id, stray, status),
-                     (track_id, frame, model.OK)],
-                    "track %d must be OK in frame %d, %s for frame %d, then OK in frame %d"
-                    % (track_id, frame - 1, model.STATUS_NAMES[status], stray, frame))
-            ended = [item for item in by_frame[frame - 1] if item["job"]["id"] == track_id]
-            resumed = [item for item in by_frame[frame] if item["job"]["id"] == track_id]
-            require(run, resumed[0]["job"]["u"] == (fields(ended[0])["x"], fields(ended[0])["y"]),
-                    "track %d must start frame %d from its frame %d position"
-                    % (track_id, frame, frame - 1))
-        require(run, [len(by_frame[frame]) for frame in range(3)] == [10, 14, 2],
-                "10 tracks in frame 0, 14 in frame 1 and 2 in frame 2")
-        require(run, all(fields(item)["status"] == model.OK for item in items), "all OK")
-        require(run, all(fields(item)["iterations"] == 18
-                         for item in by_frame[1] + by_frame[2]),
-                "frames 1 and 2 must run with limit 3 and threshold 0")
-        require(run, any(fields(item)["status"] == model.LATE and fields(item)["id"] == 30
-                         for item in expectations), "the past-frame request must be LATE")
-        return ("10 OK in frame 0, 14 OK in frame 1 at limit 3, 2 OK in frame 2, past frame "
-                "LATE, strays LATE and NO_HISTORY without loss of the track")
-    return run, check
-
-
-def build_close_frames():
-    # Sensor frames 0 to 21 are brief, with their first pixels the interface's 500 clocks
-    # apart, and frame 22 carries the number 6 again with full rows. Before frame 0, 464
-    # tracks start for frame 5 and ask for frame 6, so they all wait, and frame 7 must answer
-    # every one LATE. None may run on the rows of frame 22.
-    waiting_frame = 6
-    later = waiting_frame + 16
-    rows, columns = 16, 29
-    requests = 2 * rows * columns
-    # The block takes a request about every 10 core cycles while scan steps take turns with
-    # them, so we allow four pixel clocks for each one before frame 0.
-    request_clocks = 4
-    lead = TABLE_CLEAR + request_clocks * requests
-    brief = {k: (lead if k == 0 else 0, 100 + 300 * k // (later - 1), MIN_FRAME_SPACING)
-             for k in range(later)}
-    run = Run("close_frames", scene_for("close_frames", 19, 14), frames=later + 1, brief=brief)
-    rng = random.Random("close_frames")
-    waiting = track_group(rng, run, 0, [(x, TOP_ROW + 64 * row + rng.randint(0, 40))
-                                        for row in range(rows)
-                                        for x in spread(2000, 37000, columns)])
-    control = track_group(rng, run, 496, [(x, TOP_ROW + 64 * row + rng.randint(0, 40))
-                                          for row, x in enumerate(spread(2500, 36500, rows))])
-    waiting_ids = {track_id for track_id, _, _ in waiting}
-    run.full = needed_lines([(u, v) for _, u, v in waiting + control])
-
-    # Frame 22 keeps long lines up to the last row that a waiting track may read, and the run
-    # goes on past it, so that a track run there is seen.
-    last = 0
-    for _, u, v in waiting:
-        for level in range(3):
-            _, hi = model.row_range((u[1] + v[1]) >> 1, level)
-            last = max(last, sensor_line(level, hi), replay_line(level, hi))
-    base = later * run.frame_lines
-    run.keep_long = [(base, base + last + 1 + RELEASE_TAIL)]
-    run.end_after = (later, last + 1 + RELEASE_TAIL)
-
     start_tracks(run, (0, 0, 0), waiting, frame=waiting_frame - 1)
     request_tracks(run, (0, 0, 0), waiting, frame=waiting_frame)
-    start_tracks(run, (later - 1, 0, 100), control, frame=waiting_frame - 1)
-    request_tracks(run, (later - 1, 0, 100), control, frame=waiting_frame)
+    start_tracks(run, (first - 1, 0, 100), control, frame=waiting_frame - 1)
+    request_tracks(run, (first - 1, 0, 100), control, frame=waiting_frame)
+
+    word = model.request_word
+    start_tracks(run, at(0, 0), carried + strays, frame=number(-1))
+    request_tracks(run, at(0, 0), carried + strays, frame=number(0))
+    start_tracks(run, at(0, 0), fresh, frame=number(0))
+    run.request(at(0, 60), model.configuration_word(limit=3, threshold=0, rejection=128,
+                                                    texture=30000))
+    run.request(at(0, 61), word(model.TRACK, 11000, 2000, 178, number(14)))
+    run.request(at(0, 61), word(model.TRACK, 29000, 2000, 179, number(2)))
+    request_tracks(run, at(0, 61), second, frame=number(1))
+    run.request(at(1, 60), word(model.TRACK, 9000, 1100, 30, number(0)))
+    # The same configuration again, so that the strays wait until frame 1 has ended.
+    run.request(at(1, 60), model.configuration_word(limit=3, threshold=0, rejection=128,
+                                                    texture=30000))
+    run.request(at(1, 61), word(model.TRACK, 9000, 1500, 2, number(3)))
+    run.request(at(1, 61), word(model.TRACK, 20000, 1500, 5, number(15)))
+    request_tracks(run, at(1, 61), third, frame=number(2))
 
     def check(expectations, traces):
+        # Close frames
         starts = [run.frame_start(k) for k in range(run.frames)]
-        require(run, all(starts[k + 1] - starts[k] == MIN_FRAME_SPACING for k in range(later)),
-                "frames 0 to %d must start %d clocks apart" % (later, MIN_FRAME_SPACING))
-        require(run, later % 16 == waiting_frame and later not in run.brief,
-                "frame %d must be a full frame numbered %d" % (later, waiting_frame))
+        require(run, all(starts[k + 1] - starts[k] == MIN_FRAME_SPACING for k in range(first)),
+                "frames 0 to %d must start %d clocks apart" % (first, MIN_FRAME_SPACING))
+        require(run, first % 16 == waiting_frame and first not in run.brief,
+                "frame %d must be a full frame numbered %d" % (first, waiting_frame))
         jobs = [job for job in run.scheduled if job["id"] in waiting_ids]
         require(run, len(jobs) == len(waiting) >= 400
                 and all(job["tb"] == waiting_frame for job in jobs),
@@ -1301,27 +1280,65 @@ def build_close_frames():
                         and fields(item)["frame"] == waiting_frame for item in late),
                 "every waiting track must be LATE when frame %d starts" % (waiting_frame + 1))
         states = band_states(run)
-        verdicts = [judge(run, states, later, job["c"]) for job in jobs]
+        verdicts = [judge(run, states, first, job["c"]) for job in jobs]
         require(run, all(verdict[0] == "run" for verdict in verdicts),
-                "frame %d must hold every row of every waiting track" % later)
+                "frame %d must hold every row of every waiting track" % first)
         ready = max(verdict[1] for verdict in verdicts)
         require(run, ready + RELEASE_TAIL * run.line_clocks <= run.clock(*run.end_after),
-                "the run must go on past the rows of frame %d" % later)
+                "the run must go on past the rows of frame %d" % first)
         items = tracked(expectations)
-        require(run, len(items) == len(control)
-                and all(item["job"]["tb"] == later and fields(item)["status"] == model.OK
-                        for item in items),
-                "the %d tracks of frame %d must be OK" % (len(control), later))
+        require(run, not any(item["job"]["id"] in waiting_ids for item in items),
+                "no waiting track may run")
+        closing = [item for item in items if item["job"]["id"] in control_ids]
+        require(run, len(closing) == len(control)
+                and all(item["job"]["tb"] == first and fields(item)["status"] == model.OK
+                        for item in closing),
+                "the %d tracks of frame %d must be OK" % (len(control), first))
+
+        # Frame tracks
+        items = [item for item in items if item["job"]["id"] in frame_ids]
+        by_frame = {frame: [item for item in items if item["job"]["tb"] == first + frame]
+                    for frame in range(3)}
+        answers = [(fields(item)["id"], fields(item)["frame"], fields(item)["status"])
+                   for item in sorted(expectations, key=lambda item: item["clock"])
+                   if fields(item)["id"] in (2, 5, 178, 179)
+                   and fields(item)["status"] != model.NEW_TRACK]
+        for track_id, stray, status, frame in ((178, 14, model.LATE, 1),
+                                               (179, 2, model.NO_HISTORY, 1),
+                                               (2, 3, model.NO_HISTORY, 2),
+                                               (5, 15, model.LATE, 2)):
+            require(run, [answer for answer in answers if answer[0] == track_id][-3:] ==
+                    [(track_id, number(frame - 1), model.OK), (track_id, number(stray), status),
+                     (track_id, number(frame), model.OK)],
+                    "track %d must be OK in frame %d, %s for number %d, then OK in frame %d"
+                    % (track_id, first + frame - 1, model.STATUS_NAMES[status], number(stray),
+                       first + frame))
+            ended = [item for item in by_frame[frame - 1] if item["job"]["id"] == track_id]
+            resumed = [item for item in by_frame[frame] if item["job"]["id"] == track_id]
+            require(run, resumed[0]["job"]["u"] == (fields(ended[0])["x"], fields(ended[0])["y"]),
+                    "track %d must start frame %d from its frame %d position"
+                    % (track_id, first + frame, first + frame - 1))
+        require(run, [len(by_frame[frame]) for frame in range(3)] == [10, 14, 2],
+                "10 tracks in frame %d, 14 in frame %d and 2 in frame %d"
+                % (first, first + 1, first + 2))
+        require(run, all(fields(item)["status"] == model.OK for item in items), "all OK")
+        require(run, all(fields(item)["iterations"] == 18
+                         for item in by_frame[1] + by_frame[2]),
+                "frames %d and %d must run with limit 3 and threshold 0" % (first + 1, first + 2))
+        require(run, any(fields(item)["status"] == model.LATE and fields(item)["id"] == 30
+                         for item in expectations), "the past-frame request must be LATE")
         return ("%d tracks LATE at frame %d, %d OK in frame %d on rows from line %d, frames %d "
-                "clocks apart, worst error %d/64" % (
-                    len(late), waiting_frame + 1, len(items), later, run.when(ready)[1],
-                    MIN_FRAME_SPACING, converged(run, items)))
+                "clocks apart, worst error %d/64. Then 10 OK in frame %d, 14 OK in frame %d at "
+                "limit 3, 2 OK in frame %d, past frame LATE, strays LATE and NO_HISTORY without "
+                "loss of the track" % (
+                    len(late), waiting_frame + 1, len(closing), first, run.when(ready)[1],
+                    MIN_FRAME_SPACING, converged(run, closing), first, first + 1, first + 2))
     return run, check
 
 
 BUILDERS = (build_dense, build_converge, build_statuses, build_withheld, build_bottom,
             build_level2, build_offsets, build_backpressure, build_reset_core,
-            build_reset_pixel, build_reset_sweep, build_frames, build_close_frames)
+            build_reset_pixel, build_reset_sweep, build_frames)
 
 
 def long_ranges(run, expectations):

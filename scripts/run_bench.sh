@@ -34,9 +34,8 @@ declare -A PLUSARGS=(
   [reset_pixel]="+test=reset_pixel"
   [reset_sweep]="+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5"
   [frames]="+test=frames"
-  [close_frames]="+test=close_frames"
 )
-ORDER="dense converge statuses withheld bottom level2 offsets backpressure reset_core reset_pixel reset_sweep frames close_frames"
+ORDER="dense converge statuses withheld bottom level2 offsets backpressure reset_core reset_pixel reset_sweep frames"
 
 runs=("$@")
 [ ${#runs[@]} -eq 0 ] && read -r -a runs <<< "$ORDER"
