@@ -278,4 +278,4 @@ reason and keeps the outline. C1 keeps the function and is carried as a patch in
        or, with the result queue full, marks its entry late for the scan. The scrub's deadline
        for such an entry is one frame longer than for a dead tracked entry, so the 500-period
        limit covers both (plan, Track table)
-     - bench run ``frames``; sequencer unit test ``close_frames``
+     - bench run ``frames``; sequencer unit tests ``close_frames`` and ``close_frames_full``

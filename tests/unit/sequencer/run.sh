@@ -17,7 +17,7 @@ while [ $# -gt 0 ]; do
     shift
 done
 
-all_tests=(sweep immediate duplicate config backpressure backward late fairness acceptance absence scrub_race urgency close_frames)
+all_tests=(sweep immediate duplicate config backpressure backward late fairness acceptance absence scrub_race urgency close_frames close_frames_full)
 if [ ${#tests[@]} -eq 0 ]; then
     tests=(lint "${all_tests[@]}" top_lint)
 fi

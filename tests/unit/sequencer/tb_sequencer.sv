@@ -1164,6 +1164,105 @@ module tb_sequencer;
         expect_no_more_results(200);
     endtask
 
+    // The scrub meets the tracks of a passed frame while the result queue is full
+    task automatic test_close_frames_full();
+        int          answers [512];
+        int          marked = 0;
+        int          unmarked = 0;
+        int          left = 0;
+        int          other = 0;
+        int          twice = 0;
+        int          missing = 0;
+        int          released_at;
+        int          last_at = 0;
+        logic [63:0] word;
+        start_block();
+        set_frame(3);
+        for (int k = 0; k < 512; k++) begin
+            send_new(k, 3, 1000 + 64 * (k % 32), 2000 + 64 * (k / 32));
+        end
+        repeat (50) @(negedge clk);
+        check_int("new tracks answered", results.size(), 512);
+        results.delete();
+        row_limit = 0;
+        for (int k = 0; k < 512; k++) begin
+            send_track(k, 4, 1010 + 64 * (k % 32), 2010 + 64 * (k / 32));
+        end
+        repeat (200) @(negedge clk);
+        check_int("tracks for frame 4 wait", results.size(), 0);
+
+        // res_ready is held low from frame 4 until 1,000 cycles into frame 20. The first four
+        // LATE answers after frame 5 fill the result queue, so the scrub can only mark the
+        // other entries. Frame 20 carries the number 4 again and every query finds its rows,
+        // so an entry left unmarked would run there.
+        frame_gap = 2000;
+        set_frame(4);
+        res_ready_mode = 1;
+        set_frame(5);
+        row_limit = 65535;
+        for (int frame = 6; frame <= 20; frame++) begin
+            set_frame(frame % 16);
+        end
+        repeat (1000) @(negedge clk);
+
+        for (int k = 0; k < 1024; k++) begin
+            word = table_peek(k);
+            if (word[37:36] == 2'd1 && word[54]) begin
+                marked++;
+            end else if (word[37:36] == 2'd1) begin
+                unmarked++;
+            end
+        end
+        $display("before the release: %0d waiting entries with the late bit, %0d without", marked, unmarked);
+        check_int("result queue full before the release", dut.u_results.full, 1);
+        check_int("results taken before the release", results.size(), 0);
+        check_int("waiting entries without the late bit", unmarked, 0);
+        res_ready_mode = 0;
+        released_at = cycle;
+        repeat (8000) @(negedge clk);
+
+        foreach (answers[k]) begin
+            answers[k] = 0;
+        end
+        foreach (results[k]) begin
+            int id;
+            id = results[k].data[40:32];
+            if (results[k].data[51:48] == 4'(LATE) && results[k].data[47:44] == 4'd4 && results[k].data[57:52] == 0 &&
+                results[k].data[15:0] == 16'(1010 + 64 * (id % 32)) && results[k].data[31:16] == 16'(2010 + 64 * (id / 32))) begin
+                answers[id]++;
+                last_at = (results[k].at > last_at) ? results[k].at : last_at;
+            end else begin
+                other++;
+                if (other <= 10) begin
+                    fail($sformatf("track %0d: status %0d frame %0d iterations %0d", id, results[k].data[51:48], results[k].data[47:44], results[k].data[57:52]));
+                end
+            end
+        end
+        results.delete();
+        foreach (answers[k]) begin
+            if (answers[k] == 0) begin
+                missing++;
+            end else if (answers[k] > 1) begin
+                twice++;
+            end
+        end
+        for (int k = 0; k < 1024; k++) begin
+            word = table_peek(k);
+            if (word[37:36] == 2'd1) begin
+                left++;
+            end
+        end
+        $display("after the release: %0d tracks without LATE, %0d LATE more than once, the last LATE %0d cycles after the release; other results: %0d, jobs: %0d, entries still waiting: %0d",
+                 missing, twice, last_at - released_at, other, jobs.size(), left);
+        arm_break();
+        check_int("tracks without a LATE answer", missing, 0);
+        check_int("tracks answered LATE more than once", twice, 0);
+        check_int("other results", other, 0);
+        check_int("tracks issued as jobs", jobs.size(), 0);
+        check_int("entries still waiting", left, 0);
+        expect_no_more_results(200);
+    endtask
+
     // Scrub reads seen at the table port while the executor is idle
     int scrub_seen_at = -1;
 
@@ -1353,20 +1452,21 @@ module tb_sequencer;
         verbose = $test$plusargs("verbose");
         repeat (2) @(negedge clk);
         case (test_name)
-            "sweep":        test_sweep();
-            "immediate":    test_immediate();
-            "duplicate":    test_duplicate();
-            "config":       test_config();
-            "backpressure": test_backpressure();
-            "backward":     test_backward();
-            "late":         test_late();
-            "fairness":     test_fairness();
-            "acceptance":   test_acceptance();
-            "absence":      test_absence();
-            "scrub_race":   test_scrub_race();
-            "urgency":      test_urgency();
-            "close_frames": test_close_frames();
-            default:        fail($sformatf("unknown test %s", test_name));
+            "sweep":             test_sweep();
+            "immediate":         test_immediate();
+            "duplicate":         test_duplicate();
+            "config":            test_config();
+            "backpressure":      test_backpressure();
+            "backward":          test_backward();
+            "late":              test_late();
+            "fairness":          test_fairness();
+            "acceptance":        test_acceptance();
+            "absence":           test_absence();
+            "scrub_race":        test_scrub_race();
+            "urgency":           test_urgency();
+            "close_frames":      test_close_frames();
+            "close_frames_full": test_close_frames_full();
+            default:             fail($sformatf("unknown test %s", test_name));
         endcase
         if (break_armed) begin
             fail("broken check never ran");
