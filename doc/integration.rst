@@ -161,5 +161,5 @@ The frame buffer must replay the previous frame's pyramid on the schedule of the
 late replay makes tracks answer ``LATE``, an early one makes them answer ``LATE`` for overwritten
 rows, and a missing row ``MISSING_ROW``. Requests may come in any order, and a configuration word
 holds ``req_ready`` low until every earlier request has been answered. Sensor frames must start at
-least 500 ``pix_clk`` periods apart, so that the track table can retire the entries of passed
-frames.
+least 500 ``pix_clk`` periods apart, so that the track table can retire the entries of passed frames
+and answer the tracks still waiting for them.

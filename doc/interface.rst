@@ -125,8 +125,8 @@ and lines beyond the 480th are ignored. A line with fewer pixels is never comple
 need it are answered with a status (see Statuses). A frame may have fewer lines. Rows that do not
 arrive are never complete. Line and frame blanking may have any length, but sensor frames must start
 at least 500 ``pix_clk`` periods apart, so that the track table can retire the entries of passed
-frames. ``pix_clk`` may stop in line or frame blanking, and the block goes on when it runs again. At
-858 x 525 clocks a frame, 60 frames/s arrive at 27 MHz.
+frames and answer the tracks still waiting for them. ``pix_clk`` may stop in line or frame blanking,
+and the block goes on when it runs again. At 858 x 525 clocks a frame, 60 frames/s arrive at 27 MHz.
 
 Replay stream
 -------------
