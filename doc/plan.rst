@@ -732,7 +732,9 @@ its region, or at the centre of the region's sinks where the middle falls on a m
 without sinks gets no buffer. The trunk and every net of the distribution carry a non-default rule
 of double width and double spacing on Metal4 and Metal5, to halve their resistance. Where the
 router then reaches a pin through more than a short Metal3 jog, the trunk ECO routes that net again
-with default widths. Each tap region
+with default widths and moves the cell with that pin. Its last round moves the cell along its row
+until the pin lies under a free Metal4 track over the nearest other pin of the net, so that the two
+join by a straight Metal4 run. Each tap region
 has up to two taps: one drives the region's free-running registers, the other the region's copies
 of the template row gates. The tree builder works only below the taps, and balances only within the
 tree of one tap.

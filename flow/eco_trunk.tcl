@@ -3,7 +3,9 @@
 # reaches that pin, so the cell with that pin moves two sites, and its nets are routed again too.
 # The moved cells are held while the legaliser makes room around them. Later rounds move them by
 # one or three sites, since the way in depends on where the pin falls among the Metal4 tracks, and
-# two rows up or down, to a row of the same orientation.
+# two rows up or down, to a row of the same orientation. A last round moves the cell whose pin a
+# piece ends at along its row, until that pin lies under a free Metal4 track over the nearest other
+# pin of the net.
 set ::clock_tree_built 1
 source flow/open_corners.tcl
 set reports $::env(REPORTS)
@@ -11,11 +13,67 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site_step [[lindex [$block getRows] 0] getSpacing]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set out $::env(OUT_STEM)
+
+# Trunk tracks and their blockages
+set trunk_layer [[[ord::get_db] getTech] findLayer [lindex [split $clock_layers -] 0]]
+set trunk_tracks [[$block findTrackGrid $trunk_layer] getGridX]
+set trunk_blockages {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $trunk_layer} { lappend trunk_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+}
+
+# Origin x in the row at y that puts the pin under a free Metal4 track over the target pin, or
+# the free track nearest to it
+proc lined_up_x {inst pin_name target y} {
+    global trunk_layer trunk_tracks trunk_blockages site_step row_height block dbu
+    set half [expr {[$trunk_layer getWidth] / 2}]
+    set goal [$target getBBox]
+    set centre [expr {([$goal xMin] + [$goal xMax]) / 2}]
+    lassign [$inst getLocation] x0
+    set pin [[$inst findITerm $pin_name] getBBox]
+    set left [expr {[$pin xMin] - $x0}]
+    set right [expr {[$pin xMax] - $x0}]
+    set y1 [expr {min($y, [$goal yMin])}]
+    set y2 [expr {max($y + $row_height, [$goal yMax])}]
+    set reach [expr {round(10 * $dbu)}]
+    set blockages [lmap box $trunk_blockages {
+        lassign $box bx1 by1 bx2 by2
+        if {$bx2 < $centre - $reach - $half || $bx1 > $centre + $reach + $half || $by2 <= $y1 || $by1 >= $y2} continue
+        set box
+    }]
+    set ranked {}
+    foreach track $trunk_tracks {
+        if {abs($track - $centre) > $reach} continue
+        set free 1
+        foreach box $blockages {
+            lassign $box bx1 - bx2
+            if {$track + $half > $bx1 && $track - $half < $bx2} { set free 0; break }
+        }
+        if {!$free} continue
+        set over [expr {$track - $half >= [$goal xMin] && $track + $half <= [$goal xMax]}]
+        lappend ranked [list [expr {!$over}] [expr {abs($track - $centre)}] $track]
+    }
+    set row_x $x0
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] rx ry
+        if {$ry == $y} { set row_x $rx; break }
+    }
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] {
+        set track [lindex $entry 2]
+        set x [expr {$row_x + round(($track - ($left + $right) / 2.0 - $row_x) / $site_step) * $site_step}]
+        foreach candidate [list $x [expr {$x - $site_step}] [expr {$x + $site_step}]] {
+            if {$candidate + $left <= $track - $half && $candidate + $right >= $track + $half} { return $candidate }
+        }
+    }
+    return $x0
+}
 
 # Rounds of repair: the first takes the routed rule check's pieces, each later one the rule
 # check of the round before, until none is left
 set rule_log $::env(RULE_LOG)
-set out $::env(OUT_STEM)
+set trunk_shifts {{2 0} {1 2} {-3 -2}}
 for {set round 1} {$round <= $eco_trunk_rounds} {incr round} {
     # Pieces named by the rule check
     set pieces {}
@@ -29,9 +87,10 @@ for {set round 1} {$round <= $eco_trunk_rounds} {incr round} {
     close $log
 
     # Cells with a pin of the piece's net near it, farther in each round, since a piece that stays
-    # often comes from a pin that the first round did not reach
+    # often comes from a pin that the first round did not reach. After the fixed shifts, only the
+    # cell whose pin a piece ends at moves, within its row, to line that pin up.
     set reach [expr {round((3.0 + 3.0 * ($round - 1)) * $dbu)}]
-    set moved {}
+    set targets {}
     set trunk_nets {}
     foreach {name box} $pieces {
         set net [$block findNet $name]
@@ -40,13 +99,34 @@ for {set round 1} {$round <= $eco_trunk_rounds} {incr round} {
         lassign $box x1 y1 x2 y2
         foreach iterm [$net getITerms] {
             set pin [$iterm getBBox]
-            if {[$pin xMax] < $x1 - $reach || [$pin xMin] > $x2 + $reach} continue
-            if {[$pin yMax] < $y1 - $reach || [$pin yMin] > $y2 + $reach} continue
             set inst [$iterm getInst]
-            if {[$inst getName] ni $moved} { lappend moved [$inst getName] }
+            if {[dict exists $targets [$inst getName]]} continue
+            lassign [$inst getLocation] x y
+            if {$round <= [llength $trunk_shifts]} {
+                if {[$pin xMax] < $x1 - $reach || [$pin xMin] > $x2 + $reach} continue
+                if {[$pin yMax] < $y1 - $reach || [$pin yMin] > $y2 + $reach} continue
+                lassign [lindex $trunk_shifts $round-1] sites rows
+                dict set targets [$inst getName] [list [expr {$x + $sites * $site_step}] [expr {$y + $rows * $row_height}]]
+                continue
+            }
+            if {[$pin xMax] < $x1 || [$pin xMin] > $x2 || [$pin yMax] < $y1 || [$pin yMin] > $y2} continue
+            set nearest ""
+            foreach other [$net getITerms] {
+                if {$other eq $iterm} continue
+                set other_pin [$other getBBox]
+                set distance [expr {abs([$other_pin xMin] + [$other_pin xMax] - [$pin xMin] - [$pin xMax]) +
+                    abs([$other_pin yMin] + [$other_pin yMax] - [$pin yMin] - [$pin yMax])}]
+                if {$nearest eq "" || $distance < $best} {
+                    set nearest $other
+                    set best $distance
+                }
+            }
+            if {$nearest eq ""} continue
+            dict set targets [$inst getName] [list [lined_up_x $inst [[$iterm getMTerm] getName] $nearest $y] $y]
         }
     }
-    puts "eco round $round: [llength $pieces] pieces on [llength $trunk_nets] trunk nets, cells moved: [join $moved { }]"
+    set moved [dict keys $targets]
+    puts "eco round $round: [expr {[llength $pieces] / 2}] pieces on [llength $trunk_nets] trunk nets, cells moved: [join $moved { }]"
     if {$round > 1 && ![llength $trunk_nets]} break
 
     close [open $reports/eco_drc.rpt w]
@@ -61,11 +141,9 @@ for {set round 1} {$round <= $eco_trunk_rounds} {incr round} {
         }
         foreach name $moved {
             set inst [$block findInst $name]
-            lassign [$inst getLocation] x y
             lappend statuses $inst [$inst getPlacementStatus]
             $inst setPlacementStatus PLACED
-            set shift [lindex {{2 0} {1 2} {-3 -2}} [expr {($round - 1) % 3}]]
-            $inst setLocation [expr {$x + [lindex $shift 0] * $site_step}] [expr {$y + [lindex $shift 1] * $row_height}]
+            $inst setLocation {*}[dict get $targets $name]
             # Held only where no other held cell lies in the way
             set box [$inst getBBox]
             set clear 1

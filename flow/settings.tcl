@@ -122,8 +122,9 @@ set routing_adjustments {Metal2 0.40 Metal3 0.30 Metal4 0.15 Metal5 0.15}
 # Fill, without decap cells, which break the kit's Metal1 spacing rule beside some cells
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# ECO on the routed database, rounds of trunk repair at most
-set eco_trunk_rounds 3
+# ECO on the routed database, rounds of trunk repair at most: three of fixed shifts, then one that
+# lines the pins up
+set eco_trunk_rounds 4
 
 # Extraction rules of the kit's flow
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
