@@ -78,7 +78,8 @@ route: cts
 	@cat $(REPORTS)/final_wns.rpt
 	DEF=$(ROUTED).def LIST_LIMIT=100000 openroad -exit -no_init scripts/check_rules.tcl > $(REPORTS)/rule_check_routed.log 2>&1; \
 	    test $$? -le 1 && grep -q '^PASS padding' $(REPORTS)/rule_check_routed.log
-	$(STAGE) eco --in $(ROUTED).odb $(REPORTS)/rule_check_routed.log $(FLOW_CORNERS) flow/eco_trunk.tcl scripts/check_rules.tcl \
+	$(STAGE) eco --in $(ROUTED).odb $(REPORTS)/rule_check_routed.log $(FLOW_CORNERS) flow/eco_trunk.tcl flow/eco_clock.tcl \
+	    scripts/check_rules.tcl \
 	    --out $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef --log $(LAYOUT_DIR)/9_eco.log -- \
 	    env IN_DB=$(ROUTED).odb OUT_STEM=$(FINAL) RULE_LOG=$(REPORTS)/rule_check_routed.log \
 	    REPORTS=$(REPORTS) $(LAYOUT_RUN) flow/eco_trunk.tcl

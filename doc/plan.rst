@@ -761,6 +761,20 @@ them out of its count, so that they move with their tap and keep their lead. Ins
 the registers and the SRAM clock pins, both measured by ``scripts/check_clock.tcl`` on the routed
 database at every corner. ``pix_clk`` has a small tree in the west region.
 
+An SRAM whose tap is early can lead the latest registers by more than the skew limit. The ECO on
+the routed database therefore measures every sink at the slow corner on the flow's own extraction,
+with the capacitance scaled by 1.12 as sign-off scales it and without the derates, as the clock
+script measures. Every sink more than 0.55 ns ahead of the latest sink of its clock gets a delay
+cell, the one of ``sg13g2_buf_1``, ``sg13g2_buf_2`` and the three ``sg13g2_dlygate4sd*_1`` cells
+with the least delay that closes the gap. Its delay must also leave the sink's launched paths their setup
+margin (0.15 ns) and its captured paths their hold margin (0.08 ns) at the fast corner. At an SRAM
+the cell goes on the input of the buffer beside the pin, so the edge at the pin stays as sharp as
+before, and it is placed in the row above or below that buffer with its output right over the
+buffer's input, so that the net between them runs straight on Metal4. The 0.05 ns left to the limit
+covers the new cells' routes and sign-off's extraction, which reads a few ps above the flow's. The
+ECO is meant for a few stray sinks. It gives cells to the 16 earliest at most, and more sinks ahead
+of the window call for a change of the tree instead.
+
 ``rst_n`` is asserted asynchronously in both domains and released by ``trk_reset_sync`` (two flops)
 in each. ``pix_rst_n`` goes through ``trk_reset_sample``, two flops on ``pix_clk`` that take its
 assertion as well as its release, and it clears only the input registers and the framing. The FIFO

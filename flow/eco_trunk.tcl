@@ -15,7 +15,7 @@ set site_step [[lindex [$block getRows] 0] getSpacing]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set out $::env(OUT_STEM)
 
-# Trunk tracks and their blockages
+# Trunk tracks and blockages
 set trunk_layer [[[ord::get_db] getTech] findLayer [lindex [split $clock_layers -] 0]]
 set trunk_tracks [[$block findTrackGrid $trunk_layer] getGridX]
 set trunk_blockages {}
@@ -23,6 +23,10 @@ foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[$box getTechLayer] eq $trunk_layer} { lappend trunk_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
 }
+set placement_blockages [lmap blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
 
 # Origin x in the row at y that puts the pin under a free Metal4 track over the target pin, or
 # the free track nearest to it
@@ -69,6 +73,31 @@ proc lined_up_x {inst pin_name target y} {
     }
     return $x0
 }
+
+# Free row above or below, as {y orientation}
+proc next_row {inst master} {
+    global block row_height placement_blockages
+    lassign [$inst getLocation] x y
+    set width [$master getWidth]
+    foreach candidate [list [expr {$y + $row_height}] [expr {$y - $row_height}]] {
+        foreach row [$block getRows] {
+            lassign [$row getOrigin] - ry
+            if {$ry != $candidate} continue
+            set box [$row getBBox]
+            if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
+            set clear 1
+            foreach blockage $placement_blockages {
+                lassign $blockage bx1 by1 bx2 by2
+                if {$x < $bx2 && $x + $width > $bx1 && $candidate < $by2 && $candidate + $row_height > $by1} { set clear 0 }
+            }
+            if {$clear} { return [list $candidate [$row getOrient]] }
+        }
+    }
+    return ""
+}
+
+# Clock delays come first, so that the rounds also clean up the routes that they disturb
+source flow/eco_clock.tcl
 
 # Rounds of repair: the first takes the routed rule check's pieces, each later one the rule
 # check of the round before, until none is left
@@ -201,3 +230,19 @@ read_spef -corner fast $out.spef
 report_worst_slack -max -digits 3 > $reports/eco_wns.rpt
 report_tns -digits 3 >> $reports/eco_wns.rpt
 report_worst_slack -min -digits 3 >> $reports/eco_wns.rpt
+
+# Clock arrivals after the ECO
+read_slow_spef $out.spef
+unset_timing_derate
+set clock_report [open $reports/eco_clock.rpt a]
+set after {}
+foreach clock $clocks {
+    set arrivals [sink_arrivals $clock]
+    if {![dict size $arrivals]} continue
+    clock_note "[get_name $clock] after: [arrival_summary $arrivals]"
+    set after [dict merge $after $arrivals]
+}
+foreach {pin time} $delayed {
+    clock_note [format "%s from %.3f to %.3f ns" [get_full_name $pin] $time [dict get $after $pin]]
+}
+close $clock_report

@@ -125,6 +125,13 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # ECO on the routed database, rounds of trunk repair at most: three of fixed shifts, then one that
 # lines the pins up
 set eco_trunk_rounds 4
+# Clock sinks more than the window ahead of the latest sink of their clock at the slow corner get
+# the least of these delay cells that brings them within it, the earliest so many at most
+set eco_clock_window 0.55
+set eco_clock_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set eco_clock_max_cells 16
+# Sign-off's capacitance factor at the slow corner, for the clock arrivals that the ECO measures
+set slow_cap_scale 1.12
 
 # Extraction rules of the kit's flow
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

@@ -68,7 +68,7 @@ for name, item in (("unrouted nets", "rybnikon_trk:routing:opens"), ("antenna ne
     else:
         failures.append(f"{name} {count}, and {item} is not pending")
 
-markers = sum(len(re.findall(r"(?m)^\s*violation type", read(name))) for name in ("final_drc.rpt", "eco_drc.rpt"))
+markers = sum(len(re.findall(r"(?m)^\s*violation type", read(name))) for name in ("final_drc.rpt", "eco_clock_drc.rpt", "eco_drc.rpt"))
 if markers == 0:
     results.append("router DRC markers 0")
 elif listed("rybnikon_trk:routing:rules/*"):
