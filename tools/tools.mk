@@ -8,9 +8,10 @@ SYNTH_RUN = gatesyn tools/synth.tcl $(SYNTH_DIR) $(P) $(RTL)
 
 # Layout stages are OpenROAD Tcl; the hook adds the router's own report of failing paths
 LAYOUT_HOOKS := PLACED_REPORT_HOOK=tools/hooks/placed_report.tcl CLOCK_TREE_HOOK=tools/hooks/clock_tree_options.tcl \
-    ROUTED_REPAIR_HOOK=tools/hooks/routed_repair.tcl TRUNK_LAYERS_HOOK=tools/hooks/trunk_layers.tcl
+    ROUTED_REPAIR_HOOK=tools/hooks/routed_repair.tcl TRUNK_LAYERS_HOOK=tools/hooks/trunk_layers.tcl \
+    EXTRACTION_HOOK=tools/hooks/extraction_rules.tcl
 LAYOUT_TOOL_INPUTS := tools/hooks/placed_report.tcl tools/hooks/clock_tree_options.tcl tools/hooks/routed_repair.tcl \
-    tools/hooks/trunk_layers.tcl
+    tools/hooks/trunk_layers.tcl tools/hooks/extraction_rules.tcl
 LAYOUT_RUN := env $(LAYOUT_HOOKS) laypnr -exit
 
 # Equivalence of the synthesized netlist with the RTL
