@@ -222,7 +222,7 @@ write_def $out.def
 write_verilog $out.v
 
 # Timing on the new extraction, read back for each corner
-set_extraction_rules_file $extraction_rules
+if {[info exists ::env(EXTRACTION_HOOK)]} { source $::env(EXTRACTION_HOOK) }
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $out.spef
 read_spef -corner slow $out.spef

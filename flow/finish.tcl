@@ -2,7 +2,7 @@
 set ::clock_tree_built 1
 source flow/open_corners.tcl
 set reports $::env(REPORTS)
-set_extraction_rules_file $extraction_rules
+if {[info exists ::env(EXTRACTION_HOOK)]} { source $::env(EXTRACTION_HOOK) }
 
 if {[info exists ::env(ROUTED_REPAIR_HOOK)]} { source $::env(ROUTED_REPAIR_HOOK) }
 
