@@ -761,12 +761,12 @@ them out of its count, so that they move with their tap and keep their lead. Ins
 the registers and the SRAM clock pins, both measured by ``scripts/check_clock.tcl`` on the routed
 database at every corner. ``pix_clk`` has a small tree in the west region.
 
-An SRAM whose tap is early can lead the latest registers by more than the skew limit. The ECO on
-the routed database therefore measures every sink at the slow corner on the flow's own extraction,
-with the capacitance scaled by 1.12 as sign-off scales it and without the derates, as the clock
-script measures. Every sink more than 0.55 ns ahead of the latest sink of its clock gets a delay
-cell, the one of ``sg13g2_buf_1``, ``sg13g2_buf_2`` and the three ``sg13g2_dlygate4sd*_1`` cells
-with the least delay that closes the gap. Its delay must also leave the sink's launched paths their setup
+An SRAM whose tap is early can lead the latest registers by more than the skew limit. The ECO on the
+routed database therefore measures every sink at the slow corner on the flow's own extraction, with
+the capacitance scaled by 1.12 as sign-off scales it and without the derates, as the clock script
+measures. Every sink more than 0.55 ns ahead of the latest sink of its clock gets a delay cell, the
+one of ``sg13g2_buf_1``, ``sg13g2_buf_2`` and the three ``sg13g2_dlygate4sd*_1`` cells with the
+least delay that closes the gap. Its delay must also leave the sink's launched paths their setup
 margin (0.15 ns) and its captured paths their hold margin (0.08 ns) at the fast corner. At an SRAM
 the cell goes on the input of the buffer beside the pin, so the edge at the pin stays as sharp as
 before, and it is placed in the row above or below that buffer with its output right over the

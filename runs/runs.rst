@@ -327,6 +327,14 @@ router's count. Area is the flow's design area, macros included and fill left ou
      - 0
      - 6,273,949
      - `Track table, pixel reset and P = 3 rate <layout_j.rst>`_: SIGNOFF OPEN, 28 passed; rtl and mutants open (24 of 30); clock script 2.890 / 0.603 ns on sign-off's own parasitics, skew 3 ps over the limit
+   * - J with the clock delays and the fourth trunk round, four threads
+     - bb70fe1
+     - +0.125 / 0
+     - +0.083
+     - as cf17d40 (same ``8_final.def``)
+     - 0
+     - 6,273,967
+     - `Clock delays and a fourth trunk round on layout J <layout_j_eco.rst>`_: trunk layers 0; clock script 2.889 / 0.514 ns on sign-off's own parasitics, 2.898 / 0.519 ns on the hand-off SPEF
 
 A CI rehearsal of commit 4b9da8f in a fresh clone with an empty HOME ran ``make test`` with its
 eight steps in 29 min 30 s: 8 passed, 0 failed (mutants open under their pending row, 20 of 30),
