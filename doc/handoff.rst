@@ -332,7 +332,7 @@ timing by up to 10 ps between its load points. The late arrival goes to the grou
 ``sdf_cond`` and the early one to those with it, since the writer keeps the early times there (146
 groups at each corner). The script stops the target (exit 1) on a timing group or table that it does
 not know, on a clock-to-output arc without a figure and on a figure without an arc. The checks and
-the clock pins' groups are kept as written. In ``make handoff`` of commit e303521 on layout J the
+the clock pins' groups are kept as written. In ``make handoff`` of commit 33a51cc on layout K the
 tables moved by these amounts (ns):
 
 .. list-table::
@@ -342,23 +342,22 @@ tables moved by these amounts (ns):
      - late clock-to-output
      - early clock-to-output
    * - slow
-     - +0.151 to +0.311
-     - -0.285 to -0.150
+     - +0.167 to +0.299
+     - -0.241 to -0.168
    * - typ
-     - +0.092 to +0.198
-     - -0.179 to -0.093
+     - +0.100 to +0.192
+     - -0.154 to -0.101
    * - fast
-     - +0.062 to +0.130
-     - -0.118 to -0.062
+     - +0.071 to +0.128
+     - -0.104 to -0.071
 
 Each arc moves by one figure over its whole table, taken at that point. A uniform derate scales the
 table instead, so away from that point the model falls short by 5 % of the table's own change. For
 ``req_ready`` at the slow corner that is 5 ps at 94 fF and 66 ps at the table's end of 1.2 pF (on
 the layout of H8).
 
-That run kept every layout stage, took 6 min 19 s with the synthesis, and passed the view check 55
-of 55, the clock-to-output of every arc within 1 ps of the derated flat figure. ``model_ports.tcl``
-gives these figures of the layout J models, in ns:
+That run passed the view check 55 of 55. ``model_ports.tcl`` gives these figures of the layout K
+models, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -369,35 +368,41 @@ gives these figures of the layout J models, in ns:
      - early (hold)
    * - ``req_ready``
      - slow / typ / fast
-     - 4.645 / 2.912 / 1.928
-     - 3.969 / 2.466 / 1.644
+     - 4.380 / 2.763 / 1.845
+     - 3.734 / 2.337 / 1.569
    * - ``res_valid``
      - slow
-     - 5.533
-     - 3.921
+     - 4.990
+     - 3.293
    * - ``res_data[0]``
      - slow
-     - 6.049
-     - 3.558
+     - 5.988
+     - 3.717
    * - ``res_data[40]``
      - slow
-     - 5.636
-     - 3.771
+     - 4.842
+     - 3.205
    * - ``req_valid``
      - slow
-     - 1.562
-     - 1.836
+     - 1.559
+     - 1.612
    * - ``sen_data[0]``
      - slow
-     - 0.101
-     - 0.142
+     - -0.308
+     - 0.582
    * - ``rpl_data[0]``
      - slow
-     - 0.011
-     - 0.221
+     - -0.321
+     - 0.589
+
+The pixel inputs' hold figures are larger than on layout J (0.142 and 0.221 ns at ``sen_data[0]``
+and ``rpl_data[0]``), because the ``pix_clk`` tree of layout K has 1.27 to 1.35 ns of insertion at
+the slow corner against 0.81 to 0.84 on J, while the ports' paths to their first flops are short.
+They count from the clock at the block's pin, so a chip that balances its launching flops against
+the block's insertion delay, as the integration notes ask, meets them.
 
 The view check with the slow model as written put in place of the moved one fails as it should
-(layout J)::
+(on layout J)::
 
     FAIL: rybnikon_trk_slow.lib gives the derated late figure of 146 arcs within 0.010 ns (worst
           -0.311 ns, res_data[9] rise 6.352 / 6.663 model / flat; up to 0.010 ns from flat timing

@@ -5,8 +5,7 @@ Rybnikon-TRK is delivered as one hard block, ``rybnikon_trk``, of 3977.28 x 2203
 chip's top level. These notes say what the chip must provide and what it may use. The ports and
 protocols are in the Rybnikon-TRK interface document, and the floorplan and clocking in the
 Rybnikon-TRK plan. Figures below name the run that gave them; "the whole sign-off" is the run of
-``make signoff`` recorded in ``runs/signoff_final.rst``. The release run of commit e6a4c38 judged
-the same layout, byte for byte, with the same figures (``runs/signoff_release.rst``).
+``make signoff`` of commit 33a51cc on the final layout, layout K, recorded in ``runs/layout_k.rst``.
 
 Views
 -----
@@ -36,13 +35,14 @@ How each is made and checked is in the Rybnikon-TRK hand-off views note.
 
 The timing models carry the SDC's 5 % derates. Their setup and hold constraints come out of the
 model writer derated, and each clock-to-output arc is moved by its port's difference between flat
-timing with and without the derates, at the slow corner by +0.13 to +0.30 ns (late) and -0.30 to
--0.12 ns (early) in the hand-off of commit 2475629. The chip must therefore leave the block's arcs
+timing with and without the derates, at the slow corner by +0.17 to +0.30 ns (late) and -0.24 to
+-0.17 ns (early) in the hand-off of commit 33a51cc. The chip must therefore leave the block's arcs
 out of its own derates. The models leave out the driving cells on purpose, and the chip's own
 drivers stand in (hand-off views note, sections Derates in the models and Models against
-sign-off). Against sign-off's own timing of the final layout at the slow corner, the models'
-late clock-to-output is within 34 ps, but the hold constraints of the pixel-clock inputs
-(``sen_*``, ``rpl_*``) are up to 0.19 ns smaller, so the chip must add 0.2 ns to their hold.
+sign-off). Against sign-off's own timing of layout H8 at the slow corner, the models' late
+clock-to-output was within 34 ps, but the hold constraints of the pixel-clock inputs (``sen_*``,
+``rpl_*``) were up to 0.19 ns smaller, so the chip must add 0.2 ns to their hold. That comparison
+was not made again on layout K.
 
 Clock
 -----

@@ -515,13 +515,13 @@ passes hold it most of the time, and a round of it over 400 waiting tracks then 
 eight frames. A scrub write is dropped if another write reaches the word after the scrub's read. A
 frame start during a pass queues one more pass and makes the running one urgent, which holds new
 requests and scans until it ends. An urgent pass takes at most 5,200 cycles, with or without its
-writes. An entry of frame g dies at frame g + 2, and the scrub must see it before frame
-g + 9, from which its number reads as a frame to come. A waiting entry of frame g passes at frame
-g + 1 and must be answered or marked before the same frame g + 9, a window one frame longer. The worst case is
-a pass that is running when the entry dies: it turns urgent and ends within 5,200 cycles, and the
-next pass, urgent from the first frame start after it begins, must end before frame g + 9. That
-holds when frames start at least a third of 5,200 cycles apart, 1,734 cycles or 434 ``pix_clk``
-periods, which the interface rounds up to 500 ``pix_clk`` periods. Standard frames start 450,450 periods
+writes. An entry of frame g dies at frame g + 2, and the scrub must see it before frame g + 9, from
+which its number reads as a frame to come. A waiting entry of frame g passes at frame g + 1 and must
+be answered or marked before the same frame g + 9, a window one frame longer. The worst case is a
+pass that is running when the entry dies: it turns urgent and ends within 5,200 cycles, and the next
+pass, urgent from the first frame start after it begins, must end before frame g + 9. That holds
+when frames start at least a third of 5,200 cycles apart, 1,734 cycles or 434 ``pix_clk`` periods,
+which the interface rounds up to 500 ``pix_clk`` periods. Standard frames start 450,450 periods
 apart.
 
 Eligibility

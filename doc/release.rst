@@ -1,11 +1,12 @@
 Rybnikon-TRK release note
 =========================
 
-Releases 1.1 and 1.0 carry four faults of the function that the RTL after them mends: answers at
+Releases 1.1 and 1.0 carry five faults of the function that the RTL after them mends: answers at
 acceptance that overwrite the other frame's table entry, table entries that read as history 16
-frames later, a pixel reset that reaches core queues at any point of the clock period, and the
-iteration rate at P = 3 (design review, C2 to C5). Layout J is built from the mended RTL, and no
-release has been made from it yet.
+frames later, a pixel reset that reaches core queues at any point of the clock period, the
+iteration rate at P = 3, and waiting tracks that run on the rows of a frame 16 later at the closest
+frame spacing (design review, C2 to C6). Layout K is built from the mended RTL, and no release has
+been made from it yet.
 
 Release 1.1
 -----------
