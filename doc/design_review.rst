@@ -255,8 +255,7 @@ reason and keeps the outline. C1 keeps the function and is carried as a patch in
      - ``pix_rst_n`` is sampled through two flops on ``pix_clk`` for assertion and release, and the
        FIFO pointers and words are cleared by the core reset alone (plan, Clocks, resets and test)
      - sign-off's ``crossings``; front-end unit test of ``pix_rst_n`` with words waiting; bench run
-       ``reset_pixel`` (no simulation failed before the change, since zero-delay simulation can't
-       split a push)
+       ``reset_pixel``
    * - C5
      - at P = 3 an iteration took 3.30 cycles on the worst burst against ceil(8 / P) = 3: rows 0,
        4 and 8 of a window share one pair, which the fetch read in every cycle, so template reads

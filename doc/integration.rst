@@ -62,27 +62,27 @@ and balance its own registers that talk to the block against the block's inserti
      - ``clk`` skew (ns)
      - ``pix_clk`` insertion (ns)
    * - slow, 1.08 V, 125 C
-     - 2.890
-     - 0.603
-     - 0.833
+     - 2.808
+     - 0.477
+     - 1.339
    * - typical
-     - 1.957
-     - 0.430
-     - 0.542
+     - 1.881
+     - 0.317
+     - 0.855
    * - fast, 1.32 V, -40 C
-     - 1.414
-     - 0.321
-     - 0.378
+     - 1.344
+     - 0.220
+     - 0.582
 
-These come from the project's clock script on the final layout (layout J), read on sign-off's own
-extraction of each corner and without the constraints' 5 % derate, as sign-off's clock arrivals
-are (``make clock-check-signoff`` on the whole sign-off of commit e4c7120, ``runs/layout_j.rst``).
-The skew at the slow corner is 3 ps over the plan's 0.6 ns, between the clock pins of banks 7 and
-6 and the template slot registers. On each corner's hand-off SPEF the same script reads
-2.899 / 0.596 ns at the slow corner, 1.908 / 0.409 ns at the typical and 1.349 / 0.307 ns at the
-fast one. Sign-off gives 2.697 ns as the mean register arrival at the slow corner. The port budgets
-below count from the mean register arrival, not from the pin, so the chip's timing of the ports
-does not depend on these figures.
+These come from the project's clock script on the final layout (layout K), read on sign-off's own
+extraction of each corner and without the constraints' 5 % derate, as sign-off's clock arrivals are
+(``make clock-check-signoff`` on the whole sign-off of commit 33a51cc, ``runs/layout_k.rst``). The
+earliest ``clk`` sink is the clock pin of bank 5, which a delay cell of the clock ECO holds within
+the window, and the latest are template slot registers behind the row gate copies. On each corner's
+hand-off SPEF the same script reads 2.830 / 0.465 ns at the slow corner, 1.864 / 0.310 ns at the
+typical and 1.305 / 0.216 ns at the fast one. Sign-off gives 2.571 ns as the mean arrival at the
+port registers at the slow corner. The port budgets below count from the mean register arrival, not
+from the pin, so the chip's timing of the ports does not depend on these figures.
 
 Ports and budgets
 -----------------

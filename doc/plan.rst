@@ -676,7 +676,7 @@ Size and P
 ----------
 
 The first estimate was about 100,000 cells. The first full synthesis at P = 2 gave 184,487
-cells, and the RTL of layout J gives 192,077 (26,752 registers and 80 clock gates).
+cells, and the RTL of layout K gives 192,348 (26,828 registers and 80 clock gates).
 The unit counts below come from synthesizing each unit alone with Yosys, so they are estimates
 that do not add up exactly to the whole.
 
@@ -708,12 +708,12 @@ that do not add up exactly to the whole.
      - 8,000
      - 15,000
 
-The excess lies mostly in the 32 products of the fetch (13 x 13 bits), the template's G products
-and the four 16 x 31 adjugate products of the solve, which run one iteration a cycle so that the
-loop stays at 12 cycles. P is a parameter of ``rybnikon_trk`` (2 or 3). At P = 3 synthesis gives
-226,856 cells, so P = 2, the nearer to the estimate, is the chosen value, and the planned size is
-corrected to about 190,000 cells rather than the function cut. The run records give the counts
-(section First full synthesis and placement).
+The excess lies mostly in the 32 products of the fetch (13 x 13 bits), the template's G products and
+the four 16 x 31 adjugate products of the solve, which run one iteration a cycle so that the loop
+stays at 12 cycles. P is a parameter of ``rybnikon_trk`` (2 or 3). At P = 3 synthesis gives 227,416
+cells (RTL of layout K), so P = 2, the nearer to the estimate, is the chosen value, and the planned
+size is corrected to about 190,000 cells rather than the function cut. The run records give the
+counts (section First full synthesis and placement).
 
 Clocks, resets and test
 -----------------------

@@ -327,14 +327,30 @@ router's count. Area is the flow's design area, macros included and fill left ou
      - 0
      - 6,273,949
      - `Track table, pixel reset and P = 3 rate <layout_j.rst>`_: SIGNOFF OPEN, 28 passed; rtl and mutants open (24 of 30); clock script 2.890 / 0.603 ns on sign-off's own parasitics, skew 3 ps over the limit
-   * - J with the clock delays and the fourth trunk round, four threads
-     - bb70fe1
+   * - J with the clock delays and the fourth trunk round, flow of 3d563ea with ``threads`` set to 4
+     - 3d563ea
      - +0.125 / 0
      - +0.083
      - as cf17d40 (same ``8_final.def``)
      - 0
      - 6,273,967
      - `Clock delays and a fourth trunk round on layout J <layout_j_eco.rst>`_: trunk layers 0; clock script 2.889 / 0.514 ns on sign-off's own parasitics, 2.898 / 0.519 ns on the hand-off SPEF
+   * - K: the flow of J with the clock ECO and the fourth trunk round, on the RTL with mend C6 (scrub answers waiting tracks of passed frames)
+     - 3d563ea
+     - +0.311 / 0 (global route +0.318)
+     - +0.089
+     - 757 on 575, no edge short
+     - 0
+     - 6,291,719
+     - `Waiting tracks at the closest frame spacing, and layout K <layout_k.rst>`_: clock ECO 1 cell; trunk layers 0 after three rounds
+   * - whole run (``make signoff``) of K, clean clone, beside other work
+     - 33a51cc
+     - +0.344 / 0 (sign-off); +0.311 (flow)
+     - +0.085 (sign-off); +0.089 (flow)
+     - as 3d563ea (same DEF)
+     - 0
+     - 6,291,719
+     - `Waiting tracks at the closest frame spacing, and layout K <layout_k.rst>`_: SIGNOFF OPEN, 28 passed; rtl and mutants open (24 of 30); clock script 2.808 / 0.477 ns on sign-off's own parasitics
 
 A CI rehearsal of commit 4b9da8f in a fresh clone with an empty HOME ran ``make test`` with its
 eight steps in 29 min 30 s: 8 passed, 0 failed (mutants open under their pending row, 20 of 30),
@@ -356,6 +372,8 @@ for byte (MD5 3aeff9f2...). One of commit 8764fdc, with the rtl row's new reason
 in 26 min 25 s alone on the machine, with the same DEF. One of commit 016c28e, with the RTL of
 layout J and the new ``throughput`` step, passed 9 of 9 in 39 min 50 s beside the whole sign-off of
 J, and rebuilt J's final DEF byte for byte (MD5 c174b429...). One of commit 527b5f5, with the
-final pending list and records, passed 9 of 9 in 45 min 51 s with the same DEF.
+final pending list and records, passed 9 of 9 in 45 min 51 s with the same DEF. One of commit
+33a51cc, with the RTL of layout K, passed 9 of 9 in 34 min 46 s beside the whole sign-off of K, and
+rebuilt K's final DEF byte for byte (MD5 388c7307...).
 
 Area and cell counts of the routed layouts are in the whole sign-off record.
