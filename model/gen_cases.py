@@ -946,6 +946,35 @@ def build_level2():
     return run, check
 
 
+def slot_wraps(trace):
+    """(pass, level, direction) of each step that moves a window's first row across the wrap of
+    its band's row slots and after which the window is read again at that level.
+
+    Row r of a band sits in slot (r >> 2) mod (rows a bank) (plan, Band division); the search
+    window of the forward pass reads the current bands and the backward pass the previous ones.
+    "down" is a step from the band's last slot to slot 0, "up" from slot 0 to the last slot.
+    """
+    found = set()
+    for index, part in enumerate(("forward", "backward")):
+        for record in trace.get(part, []):
+            level = record["level"]
+            slots = BAND_ROWS[3 * index + level] // 4
+            position = record["start"]
+            for _, _, after in record["iterates"][:-1]:
+                before_row = model.window_origin(position, model.FETCH_SIZE)[1] >> 2
+                after_row = model.window_origin(after, model.FETCH_SIZE)[1] >> 2
+                if after_row == before_row + 1 and before_row % slots == slots - 1:
+                    found.add((part, level, "down"))
+                elif after_row == before_row - 1 and before_row % slots == 0:
+                    found.add((part, level, "up"))
+                position = after
+    return found
+
+
+ALL_WRAPS = {(part, level, direction) for part in ("forward", "backward") for level in range(3)
+             for direction in ("down", "up")}
+
+
 def build_offsets():
     run = Run("offsets", scene_for("offsets", 17, 5))
     rng = random.Random("offsets")
@@ -960,24 +989,59 @@ def build_offsets():
             tracks.append((len(tracks), u, predicted(rng, run, u, 6)))
             wanted -= covers
     require(run, not wanted, "offsets not covered")
+    # Vertical offsets: tracks whose windows step across the wrap of a band's row slots in
+    # both directions, in every band that a search window reads. Each candidate places the
+    # search window's first row within 12/64 of the first row after row 0 that starts slot 0,
+    # the forward pass's near u + motion and the backward pass's near u, and the model says
+    # whether an iteration crosses it before the level's last.
+    rng = random.Random("offsets rows")
+    previous, current = scene_pyramid(run.scene, -1), scene_pyramid(run.scene, 0)
+    wrapped = set()
+    for _ in range(6000):
+        missing = sorted(ALL_WRAPS - wrapped)
+        if not missing:
+            break
+        part, level, _ = missing[rng.randrange(len(missing))]
+        first = BAND_ROWS[(3 if part == "backward" else 0) + level]
+        y = (64 * first + 32 * (model.FETCH_SIZE - 1) + rng.randint(-12, 12)) << level
+        if part == "forward":
+            y -= run.scene["my"]
+        u = (rng.randint(1500, 38500), y)
+        v = predicted(rng, run, u, 6)
+        trace = {}
+        status, position, _ = model.track(u, v, model.DEFAULT_CONFIG, previous, current, trace)
+        truth = (u[0] + run.scene["mx"], u[1] + run.scene["my"])
+        if status != model.OK or max(abs(position[0] - truth[0]),
+                                     abs(position[1] - truth[1])) > 16:
+            continue
+        new = slot_wraps(trace) - wrapped
+        if new:
+            tracks.append((len(tracks), u, v))
+            wrapped |= new
+    require(run, wrapped == ALL_WRAPS,
+            "row slot wraps not covered: %s" % sorted(ALL_WRAPS - wrapped))
     run.full = needed_lines([(u, v) for _, u, v in tracks])
     start_tracks(run, (0, 0, 0), tracks)
     request_tracks(run, (0, 0, 0), tracks)
 
     def check(expectations, traces):
         seen = {"forward": set(), "backward": set()}
+        wraps = set()
         items = tracked(expectations)
         require(run, all(fields(item)["status"] == model.OK for item in items),
                 "every offsets track must be OK")
         for trace in traces.values():
+            wraps |= slot_wraps(trace)
             for part in seen:
                 for record in trace[part]:
                     offset = ((record["template"][0] - 288) >> 6) % 8
                     seen[part].add((record["level"], offset))
         require(run, len(seen["forward"]) == 24,
                 "forward templates cover %d of 24 level offsets" % len(seen["forward"]))
-        return "%d tracks, forward offsets 24 of 24, backward %d of 24, worst error %d/64" % (
-            len(items), len(seen["backward"]), converged(run, items))
+        require(run, wraps == ALL_WRAPS,
+                "row slot wraps not crossed: %s" % sorted(ALL_WRAPS - wraps))
+        return ("%d tracks, forward offsets 24 of 24, backward %d of 24, row slot wraps 12 of 12, "
+                "worst error %d/64" % (len(items), len(seen["backward"]), converged(run, items)))
     return run, check
 
 
