@@ -374,6 +374,8 @@ layout J and the new ``throughput`` step, passed 9 of 9 in 39 min 50 s beside th
 J, and rebuilt J's final DEF byte for byte (MD5 c174b429...). One of commit 527b5f5, with the
 final pending list and records, passed 9 of 9 in 45 min 51 s with the same DEF. One of commit
 33a51cc, with the RTL of layout K, passed 9 of 9 in 34 min 46 s beside the whole sign-off of K, and
-rebuilt K's final DEF byte for byte (MD5 388c7307...).
+rebuilt K's final DEF byte for byte (MD5 388c7307...). One of commit 18b0ba3, with twelve more
+``offsets`` tracks, passed 9 of 9 in 52 min 4 s alone on another machine (24 of 30 in its mutant
+step, 103 s of bench runs) with the same DEF.
 
 Area and cell counts of the routed layouts are in the whole sign-off record.

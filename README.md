@@ -27,7 +27,9 @@ then the project's own scripts) of commit 33a51cc, from a clean clone, ended **S
 checks passed; `rtl` and `mutants` open** under their rows in `signoff/pending`. The project's own
 scripts all pass (`make signoff` ends on 11 passed, 0 failed). The commits after 33a51cc change the
 layout tool's hook for its extraction rules, with which the flow rebuilds layout K's final DEF byte
-for byte, and documents and records. The table gives each figure's run.
+for byte, the bench run `offsets`, which gained twelve tracks whose search windows step across the
+wrap of each band's row slots (`tests/cases/README.rst`), and documents and records. The RTL is the
+same. The table gives each figure's run.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -98,7 +100,8 @@ Open (in `signoff/pending` with their figures):
   survivors left change nothing at the ports, or (one) only the engine's timing, which the
   interface leaves free (`runs/mutants_third.rst`); with every time-out 16 times longer the result
   was the same on H8, since the survivors' proofs keep their limit of 20 s of CPU time
-  (`runs/mutants_sixth.rst`).
+  (`runs/mutants_sixth.rst`). With the new `offsets` tracks the frozen RTL's draw still gives 24 of
+  30 with the same six survivors (sign-off's mutant step on 18b0ba3).
 - no release is made from layout K; releases 1.1 and 1.0 are **not signed off** and carry the
   faults that C2 to C6 mend (`doc/release.rst`).
 
@@ -108,27 +111,28 @@ trunk rounds end after three, so the fourth round does not act there; on layout 
 it removed the last piece (`runs/layout_j_eco.rst`).
 
 Weaknesses found and not fixed: the clock takes 104.6 mW on the dense run, because the trees to the
-row gate copies toggle every cycle, and the plan does not budget it; the balance step pads taps
-from estimates at global route, and the clock ECO then delays SRAM clocks that lead by more than
-0.55 ns (one on layout K); the trunk ECO routes the nets it repairs without the double-width rule;
-the placer times SRAM read registers on straight wires and can put them behind their SRAM
+row gate copies toggle every cycle, and the plan does not budget it; the balance step pads taps from
+estimates at global route, and the clock ECO then delays SRAM clocks that lead by more than 0.55 ns
+(one on layout K); the trunk ECO routes the nets it repairs without the double-width rule; the
+placer times SRAM read registers on straight wires and can put them behind their SRAM
 (`runs/global_route_repair.rst`); each timing model's clock-to-output arc moves by one figure taken
 at 10 fF beside the pin, so it falls short of a 5 % derate at large loads (66 ps at 1.2 pF on
-`req_ready` at the slow corner of H8), and the models were compared with sign-off's own timing on
-H8 only, where the pixel-input hold was up to 0.19 ns optimistic (`doc/handoff.rst`); global
-routing of layout K ends 757 tracks over the adjusted capacity, 408 of them in the channel between
-the two northern SRAMs of the east column, beside the sequencer's registers, and 157 in the
-cell-free strips at the die's edges, which detailed routing clears (`runs/layout_k.rst`); the
-bench's twelve runs took 72 s in the whole run against the 40 s that the sign-off asks; the cell count
-is nearly twice the first estimate; short convergence runs at about 10.7 cycles an iteration; the
-first step of the routed equivalence proves the netlists in settled mode; the tests of survivors 1,
-11 and 30 are narrow (`runs/mutants_fourth.rst`, `runs/mutants_fifth.rst`); the case generator does
-not model that the RTL, which takes a configuration word at once, then holds `req_ready` low until
-the earlier tracks end; the table scrub needs sensor frames 500 `pix_clk` periods apart, and at
-that spacing urgent passes run most of the time, so a request or a scan step can wait up to 5,200
-cycles; the P = 3 settling scan has no unit test of its own (the P = 3 dense run covers it), and
-the end of a track whose frame has died (written lost) has no unit test; the P = 3 rate holds with
-about 0.1 cycle of margin.
+`req_ready` at the slow corner of H8), and the models were compared with sign-off's own timing on H8
+only, where the pixel-input hold was up to 0.19 ns optimistic (`doc/handoff.rst`); global routing of
+layout K ends 757 tracks over the adjusted capacity, 408 of them in the channel between the two
+northern SRAMs of the east column, beside the sequencer's registers, and 157 in the cell-free strips
+at the die's edges, which detailed routing clears (`runs/layout_k.rst`); the bench's twelve runs
+took 72 s in the whole run against the 40 s that the sign-off asks, and `offsets` now takes 5.8 s
+alone where it took 2.8 (the sign-off's bench step on 18b0ba3, run with twelve jobs, reported 103 s
+in all); the cell count is nearly twice the first estimate; short convergence runs at about 10.7
+cycles an iteration; the first step of the routed equivalence proves the netlists in settled mode;
+the tests of survivors 1, 11 and 30 are narrow (`runs/mutants_fourth.rst`,
+`runs/mutants_fifth.rst`); the case generator does not model that the RTL, which takes a
+configuration word at once, then holds `req_ready` low until the earlier tracks end; the table scrub
+needs sensor frames 500 `pix_clk` periods apart, and at that spacing urgent passes run most of the
+time, so a request or a scan step can wait up to 5,200 cycles; the P = 3 settling scan has no unit
+test of its own (the P = 3 dense run covers it), and the end of a track whose frame has died
+(written lost) has no unit test; the P = 3 rate holds with about 0.1 cycle of margin.
 
 ## Using the repository
 
@@ -155,11 +159,11 @@ It runs the sign-off's lock, design, bench, coverage and mutant checks on `rtl/`
 dense bursts at P = 2 and P = 3 (`make throughput`, about 100 s), the flow at full size through
 detailed routing and the ECO stage, the floorplan and route checks, the early sign-off, and
 equivalence of the synthesized and the routed netlist, and ends on a count of passed and failed
-steps. A rehearsal of commit a2dee63 in a fresh clone with an empty HOME passed all nine steps in
-31 min 25 s beside the whole sign-off of layout K (mutants open under their row, 24 of 30) and
-rebuilt layout K's final DEF byte for byte; one of 33a51cc passed 9 of 9 in 34 min 46 s with the
-same DEF. The commits after a2dee63 change documents, records, `runs/signoff.csv` and the text of
-the pending rows.
+steps. A rehearsal of commit 18b0ba3, with the new `offsets` tracks, in a fresh clone with an empty
+HOME passed all nine steps in 52 min 4 s alone on the machine (mutants open under their row, 24 of
+30; the bench step reported 103 s of runs) and rebuilt layout K's final DEF byte for byte (MD5
+388c7307...), as rehearsals of a2dee63 (31 min 25 s) and 33a51cc (34 min 46 s) did on the machine of
+the whole sign-off. The commits after 18b0ba3 change documents and records.
 
 It needs the IHP SG13G2 kit in `$PDK_ROOT`, the tools listed in `tools/README.rst`, GNU patch, and
 the machine's `signoff` command, which is the project's sign-off. `make signoff` rebuilds to GDS and
